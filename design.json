@@ -1,0 +1,56 @@
+{
+  "top": "cem_top",
+  "files": [
+    "rtl/cem_pkg.sv",
+    "rtl/cem_clock_gate.sv",
+    "rtl/cem_sync.sv",
+    "rtl/cem_reset_sync.sv",
+    "rtl/cem_hist_ram.sv",
+    "rtl/cem_prof_ram.sv",
+    "rtl/cem_tile*.sv",
+    "rtl/cem_input_regs.sv",
+    "rtl/cem_feeder.sv",
+    "rtl/cem_history_pointer.sv",
+    "rtl/cem_loader_slice.sv",
+    "rtl/cem_loader.sv",
+    "rtl/cem_config.sv",
+    "rtl/cem_ring.sv",
+    "rtl/cem_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 0.941, "target_ns": 0.941},
+    {"port": "clk_ring", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_ring_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "cem_tb",
+    "files": ["model/cem_model_pkg.sv", "tb/cem_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=partial",
+      "+test=swaps",
+      "+test=bypass",
+      "+test=edges",
+      "+test=ring",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_both"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/cem_model_pkg.sv",
+  "macros": ["cem_tile", "fakeregfile_64x64", "fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/top/settings.tcl", "sdc": ["constraints/cem_top.func.sdc"]},
+  "goal": {"figure": "bench_lane_gbaud", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
