@@ -29,3 +29,38 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# port budgets from the top's paths
+[[timing.port]]
+name = ["sym_valid", "sym_data*", "nbr_lo_*", "nbr_hi_*"]
+input_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["hist_data*"]
+input_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["prof_data*", "prof_load", "ctl_bypass", "rst_core_n"]
+input_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["dac_valid", "dac_code*"]
+output_ns = [0.0, 0.4]
+load_ff = 2
+
+[[timing.port]]
+name = ["scan_in*", "scan_en"]
+input_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 2.0]
+load_ff = 2
+
+[[timing.port]]
+name = ["clk_core"]
+driver = "BUFx4_ASAP7_75t_R"

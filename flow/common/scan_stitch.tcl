@@ -1,0 +1,143 @@
+# Stitch the scan chains by location
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# Return the net on a pin, with a new one if it has none.
+proc pin_net {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Split placed pins into groups of at most limit, halving the longer side each time.
+proc split_by_place {items limit} {
+  if {[llength $items] <= $limit} { return [list $items] }
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide >= $tall ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_by_place [lrange $sorted $half end] $limit]]
+}
+
+# gather the scan flops
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  lappend flops [list $inst $x $y]
+}
+set count [llength $flops]
+if {!$count} { error "scan: no scan flops to stitch" }
+
+# Cut the core into one band a chain, north to south, with equal counts.
+set flops [lsort -integer -decreasing -index 2 $flops]
+set width [expr {round($scan_column_width * $dbu)}]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set band [lrange $flops [expr {$chain * $count / $scan_chains}] [expr {($chain + 1) * $count / $scan_chains - 1}]]
+
+  # Order the band in columns from west to east, down one column and up the next.
+  set keyed {}
+  foreach item $band {
+    lassign $item inst x y
+    set column [expr {($x - [$core xMin]) / $width}]
+    lappend keyed [list $column [expr {$column % 2 ? $y : -$y}] $inst]
+  }
+  set order [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
+
+  # Keep synchronizer flops off the chain's end, where a capture would cross into the scan output.
+  set last [llength $order]
+  while {$last > 0} {
+    incr last -1
+    set name [[lindex $order $last] getName]
+    if {![string match $scan_no_end $name]} break
+  }
+  if {$last < [llength $order] - 1} {
+    set moved [lindex $order $last]
+    set order [concat [lreplace $order $last $last] [list $moved]]
+  }
+
+  # Thread SI from scan_in through each flop's QN.
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach inst $order {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [pin_net [$inst findITerm QN] "[$inst getName]_scan_qn"]
+  }
+
+  # Free scan_out of the constant that the netlist gave it.
+  set output [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    set inputs [lmap pin [$driver getITerms] { expr {[$pin isInputSignal] ? [$pin getNet] : "NULL"} }]
+    odb::dbInst_destroy $driver
+    foreach net $inputs {
+      if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+      set loads [llength [lmap pin [$net getITerms] { expr {[$pin isInputSignal] ? 1 : [continue]} }]]
+      if {$loads} continue
+      foreach pin [$net getITerms] { odb::dbInst_destroy [$pin getInst] }
+      odb::dbNet_destroy $net
+    }
+  }
+
+  # Each flop inverts, as SDFH has only QN: an odd chain ends on an inverter, so scan_out repeats scan_in.
+  set end_master [expr {[llength $order] % 2 ? "INVx2_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
+  set end [odb::dbInst_create $block [$db findMaster $end_master] "scan_end_$chain"]
+  [$end findITerm A] connect $previous
+  [$end findITerm Y] connect $output
+  lassign [[lindex $order end] getLocation] x y
+  $end setLocation $x $y
+  $end setPlacementStatus PLACED
+  puts "scan: chain $chain has [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName], ends on $end_master"
+}
+
+# gather the test enables of flops and clock gates
+set sinks {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match SDFH* $master] && ![string match ICG* $master]} continue
+  set se [$inst findITerm SE]
+  $se disconnect
+  lassign [$inst getLocation] x y
+  lappend sinks [list $se $x $y]
+}
+
+# Drive the test enables through a tree of buffers, grouped by location.
+set level 0
+set buffers 0
+while {[llength $sinks] > $scan_fanout} {
+  set drivers {}
+  set index 0
+  foreach group [split_by_place $sinks $scan_fanout] {
+    set name "scan_en_tree_${level}_$index"
+    set buffer [odb::dbInst_create $block [$db findMaster $scan_buffer] $name]
+    set net [odb::dbNet_create $block $name]
+    [$buffer findITerm Y] connect $net
+    foreach item $group { [lindex $item 0] connect $net }
+    set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / double([llength $group]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend drivers [list [$buffer findITerm A] $x $y]
+    incr index
+    incr buffers
+  }
+  set sinks $drivers
+  incr level
+}
+set root [[$block findBTerm scan_en] getNet]
+foreach item $sinks { [lindex $item 0] connect $root }
+puts "scan: scan_en drives [llength $sinks] pins through $buffers buffers on $level levels"
+global_connect
+
+# Keep later repairs from taking the scan cells apart.
+set_dont_touch [get_cells {scan_end_* scan_en_tree_*}]

@@ -1,0 +1,44 @@
+# Tile layout settings
+
+# design
+set design cem_tile
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/cem_tile"}]
+set sdc constraints/cem_tile.func.sdc
+
+# floorplan
+set utilization 0.58
+set aspect 0.5
+
+# Round the core width to 0.432 um, a whole number of sites (0.054) and of M4 and M5 tracks (0.048).
+set width_step 0.432
+set core_margin 0.54
+set site asap7sc7p5t
+set pin_layer M4
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# Put taps 20 um apart in alternate rows and 40 um apart in the others, so that no cell is over 20 um from a tap of its well; the kit allows 30.
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 20
+
+# Feed the M1 and M2 rails from M5 and M6 straps 5.4 um apart, 20 rows, with the M6 straps as the supply pins.
+set rail_width 0.018
+set strap_pitch 5.4
+set m5_width 0.12
+set m5_offset 0.3
+set m6_width 0.288
+set m6_offset 0.513
+
+# scan
+set scan_chains 4
+
+# Walk each chain's band in columns 4 um wide, so that every hop between flops stays short.
+set scan_column_width 4.0
+set scan_fanout 24
+set scan_buffer BUFx4_ASAP7_75t_R
+
+# Keep synchronizer flops off the chains' ends.
+set scan_no_end {*sync*}
+
+# Spread the cells to 66%, some points above the start, to leave room for repair and the clock tree.
+set place_density 0.66

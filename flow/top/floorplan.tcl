@@ -1,0 +1,111 @@
+# Top floorplan
+
+source flow/top/settings.tcl
+source flow/common/platform.tcl
+source flow/common/checks.tcl
+puts "floorplan: $design in $build"
+
+# views and netlist
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master $memory_masters {
+  read_lef $platform/lef/$master.lef
+  read_liberty $platform/lib/NLDM/$master.lib
+}
+read_lef $tile_lef
+read_liberty $tile_lib
+read_verilog $build/synth.v
+link_design $design
+read_constraints $sdc
+
+# Measure the top's own cells, each flop counted as its scan twin, and its memories.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set memory_area 0.0
+set widest_memory 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set width [expr {double([$master getWidth]) / $dbu}]
+  set height [expr {double([$master getHeight]) / $dbu}]
+  if {[$master getName] in $memory_masters} {
+    set memory_area [expr {$memory_area + $width * $height}]
+    set widest_memory [expr {max($widest_memory, $width)}]
+    continue
+  }
+  if {[$master isBlock]} continue
+  if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} [$master getName] -> size vt]} {
+    set width [expr {double([[$db findMaster SDFHx${size}_ASAP7_75t_$vt] getWidth]) / $dbu}]
+  }
+  set cell_area [expr {$cell_area + $width * $height}]
+}
+set tile [$db findMaster $tile_master]
+set tile_width [expr {double([$tile getWidth]) / $dbu}]
+set tile_height [expr {double([$tile getHeight]) / $dbu}]
+foreach lib [$db getLibs] {
+  set row [$lib findSite $site]
+  if {$row ne "NULL"} break
+}
+set row_height [expr {double([$row getHeight]) / $dbu}]
+set site_width [expr {double([$row getWidth]) / $dbu}]
+puts [format "floorplan: top cells %.1f um2, memories %.1f um2, tile %.3f x %.3f um" $cell_area $memory_area $tile_width $tile_height]
+
+# Stack the tiles with channels of whole rows, and keep margins north and south for the top's cells.
+set tile_pitch [expr {ceil(($tile_height + $tile_channel) / $row_height - 1e-6) * $row_height}]
+set die_height [expr {2 * $edge_margin + ($lanes - 1) * $tile_pitch + $tile_height}]
+set die_height [expr {ceil($die_height / $row_height - 1e-6) * $row_height}]
+
+# Size the west strip so that its cells and memories fill strip_utilization of it, but never narrower than the widest memory, its halo and a column of cells beside it.
+set strip_by_area [expr {($cell_area + $memory_area) / $strip_utilization / $die_height}]
+set strip_by_memory [expr {$widest_memory + $halo_x + $profile_column}]
+set strip_width [expr {ceil(max($strip_by_area, $strip_by_memory) / $strip_grid - 1e-6) * $strip_grid}]
+set die_width [expr {ceil(($strip_width + $tile_width + $east_band) / $site_width - 1e-6) * $site_width}]
+puts [format "floorplan: strip %.3f um (%.3f by area, %.3f by the widest memory), channel %.3f um" \
+  $strip_width $strip_by_area $strip_by_memory [expr {$tile_pitch - $tile_height}]]
+puts [format "floorplan: die %.3f x %.3f um" $die_width $die_height]
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height]
+source $platform/openRoad/make_tracks.tcl
+source flow/common/design.tcl
+
+# tiles and memories
+source flow/top/macros.tcl
+
+# taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x $halo_x -halo_width_y $halo_y
+
+# power grid
+source flow/top/pdn.tcl
+
+# pins
+source flow/top/pins.tcl
+
+# scan flops
+source flow/common/scan_swap.tcl
+global_connect
+
+# checks
+check_scan_flops
+check_macros
+check_supplies -floorplanning
+check_constraints
+
+# Report the strip's use: its cells, taps and memories over its area west of the tiles.
+set tap_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ne $tap_cell} continue
+  lassign [$inst getLocation] x y
+  if {$x < round($tile_x * $dbu)} {
+    set tap_area [expr {$tap_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+set strip_area [expr {$tile_x * $die_height}]
+puts [format "floorplan: strip utilization %.1f%% (cells %.1f, taps %.1f, memories %.1f of %.1f um2)" \
+  [expr {100.0 * ($cell_area + $tap_area + $memory_area) / $strip_area}] $cell_area $tap_area $memory_area $strip_area]
+
+write_db $build/floorplan.odb
+write_def $build/floorplan.def
+puts "floorplan: wrote $build/floorplan.odb"

@@ -1,0 +1,46 @@
+# Top power grid
+
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Lay M7, M8 and M9 straps over the whole die; the M9 straps are the supply pins.
+# The top's rails climb to M7 by via stacks alone, because M5 or M6 straps would cross the tiles' own M5 and M6.
+# One M7 pair is centred on the rows of the east band, which no other strap reaches.
+set band_middle [expr {($tile_x + $tile_width + $halo_x + $die_width) / 2}]
+set m7_offset [expr {fmod($band_middle - 1.5 * $m7_width, $m7_pitch)}]
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_width -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_width -pitch $m8_pitch -offset $m8_offset
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_width -pitch $m9_pitch -offset $m9_offset
+add_pdn_connect -grid top -layers {M1 M2}
+
+# Space the cuts above M6 wider than pdngen does, as the kit's via spacing rules ask.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Keep the macro grids within half the rows' keep-out, so that no rail beside a macro loses its vias to them.
+set grid_halo [list [expr {$halo_x / 2}] [expr {$halo_y / 2}]]
+
+# Drop M7 onto each tile's M6 supply straps.
+define_pdn_grid -name tiles -macro -cells $tile_master -voltage_domains CORE -halo $grid_halo
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+
+# Cross each memory's M4 supply pins with M5 straps, and climb to M7 through M6 straps of its own.
+define_pdn_grid -name memories -macro -cells $memory_masters -voltage_domains CORE -halo $grid_halo
+add_pdn_stripe -grid memories -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 0.5
+add_pdn_stripe -grid memories -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+# Give M8 and M9 the extraction rules' resistance, which the platform leaves out and drop analysis needs.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
