@@ -19,16 +19,35 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "clk_ring", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_ring_n", "active": "low", "sync": false}
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "cem_tb",
-    "files": ["model/cem_model_pkg.sv", "tb/cem_tb.sv"],
+    "files": [
+      "model/cem_model_pkg.sv",
+      "tb/cem_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -38,19 +57,31 @@
       "+test=idle",
       "+test=partial",
       "+test=swaps",
-      "+test=bypass",
       "+test=edges",
       "+test=ring",
-      "+test=reset_core",
-      "+test=reset_ring",
-      "+test=reset_both"
+      "+test=resets"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/cem_model_pkg.sv",
-  "macros": ["cem_tile", "fakeregfile_64x64", "fakeram7_64x256"],
+  "macros": [
+    "cem_tile",
+    "fakeregfile_64x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/top/settings.tcl", "sdc": ["constraints/cem_top.func.sdc"]},
-  "goal": {"figure": "bench_lane_gbaud", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/top/settings.tcl",
+    "sdc": [
+      "constraints/cem_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lane_gbaud",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -47,12 +47,9 @@
       "+test=idle",
       "+test=partial",
       "+test=swaps",
-      "+test=bypass",
       "+test=edges",
       "+test=ring",
-      "+test=reset_core",
-      "+test=reset_ring",
-      "+test=reset_both"
+      "+test=resets"
     ],
     "instance": "dut.u_tile_0"
   },

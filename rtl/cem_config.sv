@@ -110,12 +110,13 @@ module cem_config
   assign lane = addr[2:0];
   assign memory = addr[7:6];
 
-  // sequence the transfer
+  // Reset the status to aborted, so that a ring that caught an acknowledge
+  // just before a core reset reads the result as aborted, not done.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       ring_ack <= 1'b0;
-      response_aborted <= 1'b0;
+      response_aborted <= 1'b1;
     end else begin
       case (state)
         IDLE: begin
