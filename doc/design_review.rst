@@ -3,79 +3,77 @@ Dasyure-CEM design review
 
 The architecture was reviewed before any design work, against the requirements alone. Each finding
 below was shown with a concrete failing case, and the architecture was changed as the fix column
-says. Findings R1 to R8 come from that review, and S1 and S2 from a second reading of the architecture.
-No bench run, synthesis or layout run has been made yet, so every finding is still open.
+says. Findings R1 to R8 come from that review, S1 and S2 from a second reading of the architecture,
+and S3 from the design of the crossing's reset values. The last column names the bench run or the
+recorded run that covers each finding, and says open where that run has not been made yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 8 30 16 8
+   :widths: 4 34 8 30 24
 
    * - Id
      - Failing case
      - Severity
      - Fix, or reason for none
-     - Covered by
-     - Status
+     - Test or run
    * - R1
      - Registering 9-bit terms at edge 3 needs 25 outputs x 20 terms x 9 bits = 4,500 scan flops, which with the tree flops take about 84 % of a 27,000-cell tile.
      - high
      - Edge 3 holds 2-bit operand symbols with a valid bit after the far-end offset selection, and the terms are formed at the head of the next stage.
-     - first synthesis (flop count by stage and cell area), which also sets MAIN_TAPS
-     - open
+     - r01 (4,299 registers in 27,534 cells at MAIN_TAPS 10)
    * - R2
      - The first tile outline was about 60 % too small. Flops and adders take about 0.18 um2 a cell, so 27,000 cells at 58 % need about 8,400 um2 against the 5,356 um2 planned.
      - high
-     - The tile is sized at about 0.16 um2 a cell, about 122 x 61 um, and the stack and die were derived again. The size is reset from the first synthesis.
-     - floorplan run (tile utilization 58 %)
-     - open
+     - The tile's core is sized from its synthesized netlist at 58 % with every flop counted as its scan flop, and the stack and die are derived from the tile's size.
+     - r02 (die 125.496 x 63.720 um, 58.0 % at the floorplan, 60.2 % placed)
    * - R3
      - After bypass ends or a tap turns on, a word reads stale symbols from gated registers. With m[1] = 63 a stale -3 in place of +3 is 378 off before the shift, and frozen stages 3 to 5 give three unknown words in four-state simulation.
      - high
      - The bypass bit and per-tap flags travel with each word, and gates, isolation and selects use them. Previous-symbol registers are gated by the profile's flags only and enabled ahead of a change. The core reset is ORed into the gate enables.
-     - +test=bypass, +test=swaps, on RTL and on netlists from random and all-ones starts
-     - open
+     - +test=swaps (bypass exit with every tap on, a swap that turns every tap on in a filtering lane), on RTL. Netlists from random and all-ones starts: open, first full sign-off
    * - R4
      - One load strobe changed fields that are used five cycles apart. A swap from D = 4 and shift 2 to D = 60 and shift 4 read the history with the old D for the first new word and rounded three older words with the new shift.
      - medium
      - The loader hands D to the history pointer at E2, ahead of the read. SH travels with the word to edge 6. The specification names the first word of a new profile.
-     - +test=swaps, with a swap that changes every field, checked on the words around it
-     - open
+     - +test=swaps (both lanes of one memory from D 4 and shift 2 to D 60 and shift 4, every field changed, checked on the words around it)
    * - R5
      - With both resets asserted together from an all-ones start, the ring's request flop clears only after up to 30 ns, while an 8-cycle core reset ends at 9.4 ns, so the core runs a command that was never sent.
      - high
      - The core reset's minimum is 68 core cycles (64.0 ns), set by the history sweep, which covers four ring cycles. The abort rule of S2 covers the case as well.
-     - +test=resets, both resets together at their minimum lengths, and each alone at every ring cycle of a transfer
-     - open
+     - start of every bench run (both resets at their minimum lengths), +test=resets (both resets together during a transfer). All-ones and random starts: open, first full sign-off
    * - R6
      - A stored D of 0 puts the history read and write on one entry at one edge, where the macro defines no result. D of 1 to 3 and shifts of 6 and 7 can be stored too.
      - medium
      - The loader clamps D to 4 to 60 and the shift to 0 to 5. The core reset sets D to 4.
-     - +test=edges, with D codes 0, 3, 61 and 63 and shifts 6 and 7
-     - open
+     - +test=edges (D codes 0, 1, 3, 61, 62 and 63, shifts 6 and 7)
    * - R7
      - Rounding with (y + 2^(s-1)) is undefined at a shift of 0. A model raises an error, and RTL that computes s-1 in 3 bits adds 128.
      - medium
      - The added half is ((1 << s) >> 1), which is 0 at a shift of 0.
-     - +test=edges, at every shift with exact halves of both signs, against the reference model
-     - open
+     - +test=edges (shift 0, and exact halves of both signs at shifts 1 to 5, against the reference model)
    * - R8
      - The rate and latency could not be measured as stated. 25 / 0.941 is only 0.02 % above 26.5625, so counting the fill or simulating a 942 ps period reads 26.539 and fails, and counting port to port reads 8 or 9 cycles.
      - medium
      - ``lane_gbaud`` is counted from the first to the last valid output at exactly 0.941 ns, and ``latency_cycles`` from the input register's capture to the output register's capture.
-     - +test=workload (``FIGURE lane_gbaud``, ``FIGURE latency_cycles``)
-     - open
+     - +test=workload (``FIGURE lane_gbaud``), every bench run (``FIGURE latency_cycles``)
    * - S1
      - The top's IR-drop analysis could leave out the tiles' current, although the tiles hold most of the cells, and so pass a grid whose drop exceeds 2.0 % with the tiles running.
      - medium
      - None in the design. The sign-off command loads each hardened block's supply pins with that block's own run's power by default, which covers the case. This is to be confirmed on the first full sign-off run.
-     - first full sign-off
-     - open
+     - open, first full sign-off (IR drop)
    * - S2
      - A ring command pending across a core reset could run after the reset, and a command whose acknowledge the reset cleared could run a second time.
      - high
      - After a core reset the core executes a request only once it has seen the request low. A request found high before that is acknowledged as aborted (STATUS 1) and not executed. An update while the core is in reset is refused (STATUS 2).
-     - +test=resets, +test=ring
-     - open
+     - +test=resets (an update during a core reset, a core reset 5 ns before an update, core resets 1.5, 25 and 55 ns after an update)
+   * - S3
+     - A core reset clears the acknowledge after the ring's synchronizer has caught it, and the ring copies a response that the reset has just cleared. With the response status reset to done, the transfer would end with STATUS 0 while the core's state is back at its reset values.
+     - medium
+     - The core's response status resets to aborted, so such a transfer ends with STATUS 1. The specification states that DATA then holds the written value for a write and is undefined for a read.
+     - +test=resets (core reset 25 ns after the update of a profile write)
+
+Power (idle, partial load and full load) and full sign-off at both levels are open, because no run
+has measured them yet.
 
 The review also worked through these cases and found them sound: the term and sum widths, the
 symbol reach of every tap within the held words, history addresses that never meet for D of 4 to 60,

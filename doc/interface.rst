@@ -77,7 +77,7 @@ Ports of cem_top
      - out
      - 1
      - ``clk_ring``
-     - R[0], from a register
+     - R[0] as registered at the last shift edge, so bit j of a result is out after shift edge j+1. The ring reset clears it to 0
    * - ``scan_en``
      - in
      - 1
@@ -94,14 +94,15 @@ Ports of cem_top
      - per chain
      - numbered as ``scan_in``
 
-Codes are driven in every cycle after reset, for invalid words too. Until the chains are stitched,
-``scan_out[33:32]`` and each tile's ``scan_out`` are tied low. Bit 4i+j of the top's ``scan_in`` and
-``scan_out`` connects to bit j of ``u_tile_i``.
+Codes are driven in every cycle after reset, for invalid words too. In the RTL every ``scan_out`` is
+tied low, and the chains are stitched in placement. Each chain inverts at every flop (specification,
+section Clocks, modes and test). Bit 4i+j of the top's ``scan_in`` and ``scan_out`` connects to bit
+j of ``u_tile_i``.
 
 Ports of cem_tile
 -----------------
 
-The tile takes no parameter override. MAIN_TAPS comes from ``cem_pkg``, and PROF_TILE_W is
+The tile takes no parameter override. MAIN_TAPS comes from ``cem_pkg``, and PROF_TILE_BITS is
 81 + 7 x MAIN_TAPS (151 at 10 taps). Every port is on ``clk_core``.
 
 .. list-table::
@@ -144,7 +145,7 @@ The tile takes no parameter override. MAIN_TAPS comes from ``cem_pkg``, and PROF
      - history entry of word w-D, captured at edge 2 of word w
    * - ``prof_data``
      - in
-     - PROF_TILE_W
+     - PROF_TILE_BITS
      - the pair's profile bus register, common to tiles 2k and 2k+1
      - clamped profile bits [86+7*MAIN_TAPS:6], valid for the target tile from E2 to S+2 of its swap
    * - ``prof_load``
@@ -277,7 +278,7 @@ in simulation. In silicon a pin change close to an edge may be seen one edge lat
      - shifts and updates at ``clk_ring`` edges 1 and 2 act normally. From edge 3 the ring is cleared and ``ring_out`` is 0
    * - ``rst_ring_n`` rises
      - ring
-     - shifts and updates at ``clk_ring`` edges 1 and 2 are ignored. From edge 3 shifts act and ``ring_out`` equals R[0]. Updates at edges 3 and 4 are refused with STATUS 2, because the ring's copy of the core reset restarts from in reset. From edge 5 an update is accepted if the core is out of reset
+     - shifts and updates at ``clk_ring`` edges 1 and 2 are ignored. From edge 3 shifts and updates act, and ``ring_out`` stays 0 until the first shift edge. The ring's copy of the core reset runs through the ring reset, so an update from edge 3 is accepted if the core is out of reset and refused with STATUS 2 if it is in reset
 
 With both resets asserted together, the ring accepts an update only when both rows for a rising reset
 allow it.
@@ -312,6 +313,8 @@ Where requests meet
      - The command is not executed. After the core reset it is acknowledged with STATUS 1
    * - a core reset during a transfer, command executed and acknowledge not yet seen by the ring
      - The command has run once and does not run again. The transfer ends with STATUS 1. A profile memory write is stored, and every register holds its reset value
+   * - a core reset during a transfer, acknowledge caught by the ring's synchronizer just before the core reset cleared it
+     - The command has run once. The transfer ends with STATUS 1, because the core's response status resets to aborted. DATA holds the written value for a write and is undefined for a read
    * - a core reset during a transfer, response already in R
      - The transfer ends as it would have, with STATUS 0
    * - a ring reset during a transfer
@@ -327,5 +330,6 @@ Where requests meet
 
 A transfer that meets a core reset after its request was sent keeps the ring busy through the reset
 and ends within 8 ring cycles after ``rst_core_n`` rises. A ring reset ends a transfer at once. In
-every other case a transfer ends within 8 ring cycles of its update edge. After STATUS 1 or 2, DATA
-holds no read data.
+every other case a transfer ends within 8 ring cycles of its update edge. After STATUS 2, DATA holds
+the command's DATA as it was shifted in. It does so after STATUS 1 as well, except when the ring
+caught the acknowledge just before a core reset.

@@ -13,9 +13,10 @@ feeders that bring each lane and its two neighbours to its tile, eight history m
 profile memories with their loader, and a configuration ring. Every port is listed in the
 Dasyure-CEM interface.
 
-No run has been made yet, so every size, delay and power figure below is planned and is to be
-measured by the run named beside it. The memories have typical-only Liberty views, so any figure
-that rests on them is an estimate.
+The tile's first synthesis (run r01) and first placement (run r02) are the only runs recorded so far,
+and section Floorplan gives their figures. Every other size, delay and power figure below is planned
+and is to be measured by the run named beside it. The memories have typical-only Liberty views, so
+any figure that rests on them is an estimate.
 
 Function
 --------
@@ -67,8 +68,9 @@ lo neighbour and lane 7 sees 0 for its hi neighbour, in every cycle. D is the re
 to 60 cycles. Every coefficient is signed 7-bit (-64 to 63), so each term fits in 9 bits. An output
 sums MAIN_TAPS + 10 terms, which is exact in 14 bits up to 24 terms (at most 24 x 192 = 4,608).
 
-MAIN_TAPS is a parameter of ``cem_pkg``, planned at 10 and legal from 8 to 14. It is set from the
-first synthesis, and every module follows it. Only the channel reach depends on it, not the rate.
+MAIN_TAPS is a parameter of ``cem_pkg``, legal from 8 to 14, and every module follows it. It stays at
+10, the value whose synthesized tile came nearest the planned 27,000 cells (run r01). Only the
+channel reach depends on it, not the rate.
 
 Rounding and saturation
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -186,7 +188,7 @@ clamps as it loads a profile into a lane: D of 0 to 3 loads as 4, D of 61 to 63 
 of 6 or 7 loads as 5. With D of at least 4 the history read never meets the entry being written.
 
 The tile's ``prof_data`` port carries profile bits [86+7*MAIN_TAPS:6] after clamping, so
-prof_data[j] is profile bit j+6. Its width is PROF_TILE_W = 81 + 7 x MAIN_TAPS (151 at 10 taps).
+prof_data[j] is profile bit j+6. Its width is PROF_TILE_BITS = 81 + 7 x MAIN_TAPS (151 at 10 taps).
 D does not go to the tile. It stays in the top, where it sets the lane's history read pointer.
 
 Pipeline and latency
@@ -427,14 +429,16 @@ The ring runs on ``clk_ring`` (100 MHz, asynchronous to the core) and holds a 26
      - result of the transfer
 
 On a ``clk_ring`` edge with ``ring_shift`` high, R shifts one place toward R[0] and ``ring_in``
-enters R[267]. The output ``ring_out`` equals R[0]. The first bit you shift in ends at R[0], so 268
-shift edges load a command (DATA[0] first, STATUS last) while the previous result comes out, R[0]
-first. Sample ``ring_out`` before each shift edge.
+enters R[267]. The first bit you shift in ends at R[0], so 268 shift edges load a command (DATA[0]
+first, STATUS last). The output ``ring_out`` is a register of its own, cleared by the ring reset,
+that takes R[0] at each shift edge and holds it until the next one. Bit j of the previous result
+is therefore on ``ring_out`` after shift edge j+1, so the result comes out DATA[0] first and its
+STATUS[1] appears after the 268th edge. An update or a response leaves ``ring_out`` unchanged.
 
 On an edge with ``ring_update`` high and ``ring_shift`` low while the ring is idle, the ring checks
-the core reset through a 2-flop synchronizer into ``clk_ring``. If the core is out of reset, the
-ring raises its request and is busy until the transfer ends. If the core is in reset, the update is
-refused: STATUS becomes 2 and nothing is sent. While the ring is busy it ignores ``ring_shift`` and
+the core reset through a 2-flop synchronizer into ``clk_ring``, which the ring reset does not
+clear. If the core is out of reset, the ring raises its request and is busy until the transfer
+ends. If the core is in reset, the update is refused: STATUS becomes 2 and nothing is sent. While the ring is busy it ignores ``ring_shift`` and
 ``ring_update``. When both are high on one edge, the shift is done and the update is ignored.
 
 Crossing
@@ -445,16 +449,18 @@ Commands cross into the core by a four-phase handshake. The request (a ``clk_rin
 ``clk_core`` register), and the acknowledge passes a 2-flop synchronizer in ``clk_ring``. When the
 ring sees the acknowledge high, it copies the core's response into DATA and STATUS (for a write,
 DATA keeps the written value), drops the request and stays busy until it sees the acknowledge low.
-The core holds the 256-bit read data and the 2-bit status in its own registers while the
-acknowledge is high.
+The core holds the 256-bit response (the read data, or the command's own DATA for a write or an
+aborted command) and its aborted flag in its own registers while the acknowledge is high.
 
 The command fields (DATA, ADDR and WRITE) stay in R and the core reads them directly while the
 request is high. They are stable from before the request rises until it falls, because the ring
 ignores shifts while busy. The ring reset does not clear them, because the core may still be
 executing a command when the ring is reset.
 
-Each crossing path is bounded to one period of the receiving clock, 0.941 ns into the core and 10 ns
-into the ring. With U the update edge, a transfer runs as follows in the worst case.
+Every path between the two clocks is bounded to one core period (0.941 ns) in both directions, so
+that the command fields settle before the synchronized request uses them and the response settles
+before the synchronized acknowledge takes it. With U the update edge, a transfer runs as follows in
+the worst case.
 
 .. list-table::
    :header-rows: 1
@@ -514,10 +520,11 @@ so both end as aborted. After STATUS 1 a profile memory write may or may not hav
 the core registers hold their reset values either way. The refusal keeps a command from waiting in a
 core that is held in reset.
 
-The core's response status register resets to 1, not 0. A core reset can clear the acknowledge while
-it is still passing the ring's synchronizer, and the ring then copies a response that the reset has
-already cleared. With this reset value that copy also reads as aborted, never as a completed read of
-zeros.
+The core's response status register resets to aborted, not done. A core reset can clear the
+acknowledge after the ring's synchronizer has caught it, and the ring then copies the response while
+the reset acts on it. The command has run, but STATUS reads 1. DATA then holds the written value
+for a write and is undefined for a read, because the core's response register is not reset and may
+be taking the command's own DATA as the ring copies it.
 
 Register map
 ~~~~~~~~~~~~
@@ -565,11 +572,11 @@ that it must clear, because a synchronous clear does not pass a closed clock gat
      - Core reset alone (``rst_core_n``)
      - Ring reset alone (``rst_ring_n``)
    * - Clears
-     - input, feeder and tile pipeline registers, every history entry (by the sweep), each lane's profile state (D 4, coefficients 0, SH 0, F 0, bypass 1), pending swaps, last profile index and loaded flag, and the core side of the crossing (acknowledge, armed flag, response data, response status set to 1)
-     - busy, request, STATUS, the ``ring_out`` register and the ring's synchronizers (the acknowledge is cleared low, the copy of the core reset is cleared to in reset)
+     - input, feeder and tile pipeline registers, every history entry (by the sweep), each lane's profile state (D 4, coefficients 0, SH 0, F 0, bypass 1), pending swaps, last profile index and loaded flag, and the core side of the crossing (acknowledge and armed flag cleared, response status set to aborted)
+     - busy, request, STATUS, the ``ring_out`` register and the acknowledge synchronizer (cleared low)
    * - Keeps
-     - profile memory contents, the whole ring including R
-     - DATA, ADDR and WRITE in R, all core state, so the lanes keep running
+     - profile memory contents, the core's response data and request synchronizer, the whole ring including R
+     - DATA, ADDR and WRITE in R, the ring's synchronized copy of the core reset, all core state, so the lanes keep running
    * - At the ports while held
      - ``sym_valid`` is ignored, ``dac_valid`` and ``dac_code`` are 0, ring updates are refused with STATUS 2
      - ``ring_shift`` and ``ring_update`` are ignored, ``ring_out`` is 0
@@ -620,10 +627,18 @@ Both modes use a setup uncertainty of 28 ps and a hold uncertainty of 8 ps. Setu
 0.63 V and 100 C with on-chip variation, and hold at SS and FF. Derates are 5 %, and 10 % on the
 macros, which have only a typical view.
 
-The design is full scan. Every flop is a scan flop, and chains are stitched by location, one set per
-clock domain, so no lockup latch is needed. No chain ends on the first stage of a synchronizer. In
-``shift`` mode ``scan_en`` is high and both clocks run at 100 MHz. The chain lengths are set from
-the first synthesis.
+The design is full scan. Every flop is a scan flop, and chains are stitched by location during
+placement, one set per clock domain, so no lockup latch is needed. No chain ends on the first stage
+of a synchronizer. In ``shift`` mode ``scan_en`` is high and both clocks run at 100 MHz. In the RTL
+every ``scan_out`` is tied low.
+
+The tile's flops (4,299 in run r01) are cut into four bands of equal count, north to south, one chain
+each, and each band is walked in columns 4 um wide, down one column and up the next. Run r02
+stitched chains of 1,074, 1,075, 1,075 and 1,075 flops. The ASAP7 scan flop (SDFH) has only an
+inverted output, which feeds the next flop's scan input, so every hop inverts. Counted from
+``scan_in``, the flops at even positions hold the shifted bit true and those at odd positions hold
+it inverted, and patterns must be formed accordingly. A chain of odd length ends on an inverter and
+one of even length on a buffer, so ``scan_out`` repeats ``scan_in`` delayed by the chain's length.
 
 .. list-table::
    :header-rows: 1
@@ -715,10 +730,10 @@ uncertainty and the budget.
      - 0
      - 613 ps
    * - ``dac_valid``, ``dac_code`` (outputs)
-     - the top's output buffer in the east gap (40 ps) and the top's 330 ps to the serializers
-     - 370 ps (output)
+     - the top's port buffer and the wire across the east band (70 ps), ahead of the top's own 330 ps to the serializers
+     - 400 ps (output)
      - 0 (output)
-     - 543 ps
+     - 513 ps
    * - ``scan_in``, ``scan_out``, ``scan_en`` (``shift``, 10 ns)
      - the top's scan ports
      - 2,000 ps
@@ -728,47 +743,74 @@ uncertainty and the budget.
 Floorplan
 ---------
 
-All sizes here are planned. The floorplan run measures them, and the tile's size is revised from the
-first synthesis.
+The tile's figures below are measured by the runs named beside them. The top's floorplan follows
+from the tile's measured size and is planned, because no run of the top has been made.
 
 Tile
 ~~~~
 
-Flops and full adders dominate the tile, so the plan takes about 0.16 um2 a cell. The tile is
-estimated at 27,000 cells, set from the first synthesis, which is 4,320 um2 of cells and 7,450 um2
-at the starting utilization of 58 %. At an aspect ratio of 2:1, long side east-west, that gives about
-122 x 61 um (226 rows of 0.27 um). Inputs lie on the west edge in symbol order and outputs on the east
-edge in code order. Inside the tile the 25 output slices run north to south and the data flow west to
-east, so each slice reads only a short window of the input bus. The coefficient multiples are
-broadcast north to south.
+The tile's core is sized for the starting utilization of 58 % with every flop counted as its scan
+flop, at an aspect ratio of 2:1 with the long side east-west. Its width is rounded to 0.432 um, a
+whole number of sites and of M4 and M5 tracks, and a margin of 0.54 um surrounds it.
 
-The tile has 360 signal inputs on its west edge (a pitch of about 0.17 um over 61 um) and 201 outputs
-on its east edge (about 0.30 um), both far wider than the M4 and M6 track pitches of 48 and 64 nm.
-The tile routes on M1 to M6.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - cells after synthesis, before scan flops, port buffers and repair
+     - 27,534, of which 4,299 registers, 4,200.3 um2
+     - r01
+   * - die
+     - 125.496 x 63.720 um
+     - r02
+   * - core
+     - 124.416 x 62.640 um (232 rows of 0.27 um)
+     - r02
+   * - placed cells (taps aside)
+     - 29,559, 4,693.7 um2
+     - r02
+   * - utilization
+     - 60.2 % placed, from 58.0 % at the floorplan
+     - r02
+   * - setup slack, ideal clock
+     - +8.3 ps
+     - r02
+
+Counting the scan flops makes the tile 63.72 um tall rather than the 61 um first planned. Inputs lie
+on the west edge in symbol order and outputs on the east edge in code order. Inside the tile the 25
+output slices run north to south and the data flow west to east, so each slice reads only a short
+window of the input bus. The coefficient multiples are broadcast north to south.
+
+The tile has 360 signal inputs on its west edge (a pitch of about 0.18 um over 63.72 um) and 201
+outputs on its east edge (about 0.32 um), both far wider than the M4 and M6 track pitches of 48 and
+64 nm. The tile routes on M1 to M6.
 
 Stack and die
 ~~~~~~~~~~~~~
 
-The eight tiles stack north to south in lane order with channels of 4 to 5 um between them,
-8 x 61 + 7 x 4.5 = about 520 um, and about 525 um with the row margins. Their east edges sit about
-3 um inside the die's east edge, and that gap holds one row band of output buffers, one for each top
-output port. The die is then about 40 + 122 + 3 = 165 um wide and about 530 um high.
+The eight tiles stack north to south in lane order, 253 rows (68.31 um) apart, which leaves channels
+of 4.59 um between them. With a margin of 0.54 um to the north and south edges the die is
+8 x 63.72 + 7 x 4.59 + 2 x 0.54 = 542.97 um high (planned). The tiles' east edges sit 3 um inside
+the die's east edge, and that band holds one row of output buffers, one for each top output port.
+The die is 39.744 + 125.496 + 3 um wide, rounded up to whole sites, which is 168.264 um (planned).
 
 West strip
 ~~~~~~~~~~
 
 The strip along the west edge holds the macros and the top's own logic. The macros form one column
-against the west edge, mirrored so that their pins face east. Each lane pair takes, north to south,
-the history memory of lane 2k, the pair's profile memory and the history memory of lane 2k+1, in
-28 + 46.8 + 28 = 102.8 um against the 127 um of the pair's two tiles and their channel. The top's
-logic fills the rows beside the history memories and a column between the macros and the tiles,
-which holds the feeders, the history pointers and the loader. The input registers sit at their
-lane's rows.
+against the west edge, mirrored so that their pins face east. The history memory of lane 2k is level
+with the top of its tile, that of lane 2k+1 level with the bottom of its tile, and the pair's profile
+memory is centred on the channel between the two tiles. Each pair thus takes 28 + 46.8 + 28 =
+102.8 um of the 132.03 um spanned by its two tiles and their channel. The top's logic fills the rows
+beside the history memories and a column between the macros and the tiles, which holds the feeders,
+the history pointers and the loader. The input registers sit at their lane's rows.
 
-The top's logic is estimated at 12,000 cells, set from the first synthesis, or 1,920 um2. With the
-macros' 8,097 um2, a strip filled to 52 % would be 19,260 um2, or about 37 um over 525 um. The profile
-memory's width of 33.25 um with its halo and the logic column beside it set the strip at about 40 um,
-where it is about 48 % full.
+The top's logic is estimated at 12,000 cells, or 1,920 um2. With the macros' 8,097 um2, a strip
+filled to 52 % would be about 19,260 um2, or about 35.5 um over 542.97 um. The profile memory's width
+of 33.25 um with its 1.08 um halo and a 5 um column of logic beside it set the strip at 39.744 um
+(planned), where it is about 46 % full.
 
 Pins
 ~~~~
@@ -835,11 +877,11 @@ Targets
    * - SLVT share
      - at most 32 % of cells
      - the project's own count on the final netlist
-     - to be measured
+     - to be measured (no SLVT cell in the tile's synthesis, r01)
    * - flops behind clock gates
      - at least 90 %
      - the project's own count on the final netlist
-     - to be measured
+     - to be measured (98.1 % in the tile's synthesis, r01)
    * - idle power
      - at most 15 % of full-load standard-cell power
      - power with the activity of +test=idle
@@ -890,7 +932,9 @@ Verification
 
 The self-checking testbench drives ``cem_top`` and checks every code of every lane in every cycle
 after reset against the reference model. Each tile is tested where it stands, by the top's bench.
-None of its runs has been made yet.
+Every run begins with both resets asserted together at their minimum lengths and measures the
+latency on the first word after them (``FIGURE latency_cycles``). No bench run is recorded in the
+Runs table yet.
 
 .. list-table::
    :header-rows: 1
@@ -898,21 +942,19 @@ None of its runs has been made yet.
    * - Run
      - What it covers
    * - +test=workload
-     - sustained all-valid full load, ``FIGURE lane_gbaud`` and ``FIGURE latency_cycles``, full-load activity
+     - sustained all-valid full load on every lane with every tap nonzero, ``FIGURE lane_gbaud``, full-load activity
    * - +test=idle
      - idle workload and its activity
    * - +test=partial
      - partial-load workload and its activity
    * - +test=swaps
-     - swaps in mid-traffic, back to back and on both lanes of one memory, one changing every field at once, and swaps that turn taps and crosstalk on
-   * - +test=bypass
-     - bypass entry and exit in mid-traffic
-   * - +test=resets
-     - each reset alone in mid-traffic and both together, at the minimum length, from a random start, in each cycle of a ring transfer, with an access in the first cycle after each reset ends
-   * - +test=ring
-     - ring reads and writes of every register, memory arbitration against swaps, shifting while busy, shift and update together
+     - swaps in mid-traffic at 85 % valid words: a swap of lanes in bypass followed by bypass exit with every tap on, a swap of both lanes of one memory that changes every field (D 4 to 60, shift 2 to 4), a back-to-back swap of the same lanes, a swap across two memories, a swap that turns every tap on in a filtering lane, and bypass entry and exit next to filtering lanes
    * - +test=edges
-     - D of 4 and 60 and the clamped codes 0, 3, 61 and 63, offsets 0 and 15, shifts 0 and 5 and the clamped 6 and 7, exact halves at every shift, saturation both ways, lanes 0 and 7
+     - D codes 0, 1, 3, 4, 60, 61, 62 and 63, shifts 0 to 5 and the clamped 6 and 7, far-end offsets 0 and 15 on both neighbours, saturation both ways, exact halves of both signs at every shift from 1 to 5, on all eight lanes
+   * - +test=ring
+     - reads of lane control, SWAP and unmapped addresses after reset, a whole profile word written and read back, writes to unmapped addresses, a swap with a read of the same memory right behind it, shifts and updates while busy, shift and update on one edge, and a rewrite of the profile that a lane is using, then its swap
+   * - +test=resets
+     - each reset alone in mid-traffic and both together, at the minimum length, from a random start, in each cycle of a ring transfer, with an access in the first cycle after each reset ends, and the refused and aborted outcomes
 
 ``lane_gbaud`` is 25 x the lowest lane's valid output words divided by (cycles x period in ns),
 counted from its first to its last valid output in an all-valid run. The bench runs the clock at

@@ -9,10 +9,11 @@ read_def $::env(IMAGE_DEF)
 
 # Show the cells and pins; the supply grid would cover them.
 set png $::env(IMAGE_PNG)
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}]
 file delete $png
 gui::show "
   gui::set_display_controls {Nets/Power} visible false
   gui::set_display_controls {Nets/Ground} visible false
-  save_image -width 1600 $png
+  save_image -width $width $png
   exit
 " false

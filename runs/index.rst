@@ -1,0 +1,40 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off that decided something. Slacks are at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainty, in ps. A record of each
+row, with the report lines behind it, is in the file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - r01
+     - cem_tile
+     - synthesis, MAIN_TAPS 8, 10, 11, 14
+     - -60.5 to -72.9 (ideal, before repair)
+     - 
+     - 
+     - 
+     - 
+     - 3,892 to 4,830
+     - r01_tile_synthesis.rst
+   * - r02
+     - cem_tile
+     - detailed placement
+     - +8.3 (ideal clock)
+     - 0
+     - -8.8 (ideal clock)
+     - 
+     - 
+     - 4,693.7
+     - r02_tile_placement.rst
