@@ -16,6 +16,10 @@ $3 ~ /_ASAP7_75t_/ {
   else if (cell ~ /^(BUF|INV)/) buffers += count
 }
 
+$1 ~ /^[0-9]+$/ && NF == 3 && $3 != "cells" && $3 !~ /_ASAP7_75t_/ {
+  macros[$3] += $1
+}
+
 END {
   printf "cells\t%d\n", total
   printf "area_um2\t%.1f\n", total_area
@@ -26,4 +30,5 @@ END {
   printf "buffers_inverters\t%d\n", buffers
   printf "other_logic\t%d\n", total - flops - gates - full_adders - half_adders - buffers
   for (vt in by_vt) printf "vt_%s_pct\t%.1f\n", vt, 100.0 * by_vt[vt] / total
+  for (name in macros) printf "macro_%s\t%d\n", name, macros[name]
 }

@@ -1,8 +1,9 @@
 # Level synthesis
 
-# top, output folder, constraints, then the sources
+# top, output folder, constraints, then the sources with the Liberty views of macros and hardened blocks among them
 lassign $argv top out sdc
-set sources [lrange $argv 3 end]
+set sources [lsearch -all -inline -not -glob [lrange $argv 3 end] *.lib]
+set views [lsearch -all -inline -glob [lrange $argv 3 end] *.lib]
 set platform $::env(FLOW_HOME)/platforms/asap7
 puts "synthesis: $top from [llength $sources] files into $out"
 file mkdir $out
@@ -17,6 +18,11 @@ foreach vt {R L} {
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+
+# Read the views of macros and blocks last, as the first library sets the units; their cells stay instances.
+foreach view $views {
+  read_liberty $view
+}
 
 # Bar the flop with Q (DFFHQx4), which has no scan twin, and the scan flops, which the layout puts in.
 set_dont_use {DFFHQx4_ASAP7_75t_* SDF*_ASAP7_75t_* DFFL*_ASAP7_75t_* DFFASR*_ASAP7_75t_* DHL*_ASAP7_75t_* DLL*_ASAP7_75t_*}

@@ -14,8 +14,8 @@ TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null; laypnr -version 2>/dev/n
 # synthesis: $(call synthesize,TOP,OUT,SDC,SOURCES)
 synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) $(4)
 
-# cells by kind: $(call count_cells,TOP,NETLIST,OUT)
-count_cells = gatesyn counts $(addprefix --lib ,$(TOOL_LIBS)) --top $(1) -o $(3).cells $(2) && \
+# cells by kind, with the views of macros and blocks: $(call count_cells,TOP,NETLIST,OUT,MACRO_LIBS)
+count_cells = gatesyn counts $(addprefix --lib ,$(TOOL_LIBS)) $(addprefix --macro-lib ,$(4)) --top $(1) -o $(3).cells $(2) && \
   awk -f tools/count_cells.awk $(3).cells > $(3)
 
 # layout stage: $(call layout,SCRIPT)
