@@ -38,3 +38,23 @@ row, with the report lines behind it, is in the file named in the last column.
      - 
      - 4,693.7
      - r02_tile_placement.rst
+   * - r03
+     - cem_top
+     - detailed placement on the tile's views
+     - +119.3 (ideal clocks)
+     - 0
+     - +46.7 (slow corner only)
+     - 
+     - 
+     - 1,238.2 (synthesis, top's own cells)
+     - r03_top_placement.rst
+   * - r04
+     - both
+     - sign-off lock, design, bench; mutants at the top
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r04_function.rst
