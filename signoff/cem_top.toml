@@ -35,3 +35,42 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# drivers and loads at the ports, in both modes
+[[timing.port]]
+name = ["clk_core", "clk_ring", "rst_core_n", "rst_ring_n", "sym_valid*", "sym_data*", "ring_in", "ring_shift", "ring_update", "scan_en", "scan_in*"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["dac_valid*", "dac_code*", "ring_out", "scan_out*"]
+load_ff = 2
+
+# functional budgets, kept in shift mode
+[[timing.port]]
+name = ["sym_valid*", "sym_data*"]
+modes = ["shift"]
+input_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = ["dac_valid*", "dac_code*"]
+modes = ["shift"]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = ["ring_in", "ring_shift", "ring_update"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["ring_out"]
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+# scan ports, on the 10 ns shift clock
+[[timing.port]]
+name = ["scan_in*"]
+input_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 1.5]

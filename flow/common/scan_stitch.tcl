@@ -120,7 +120,8 @@ while {[llength $sinks] > $scan_fanout} {
   foreach group [split_by_place $sinks $scan_fanout] {
     set name "scan_en_tree_${level}_$index"
     set buffer [odb::dbInst_create $block [$db findMaster $scan_buffer] $name]
-    set net [odb::dbNet_create $block $name]
+    # Name the net apart from its buffer, because a Verilog reader refuses a cell and a wire of one name.
+    set net [odb::dbNet_create $block "${name}_out"]
     [$buffer findITerm Y] connect $net
     foreach item $group { [lindex $item 0] connect $net }
     set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group]))}]

@@ -42,3 +42,20 @@ set scan_no_end {*sync*}
 
 # Spread the cells to 66%, some points above the start, to leave room for repair and the clock tree.
 set place_density 0.66
+
+# Bound the clock tree's skew to 30 ps, the sign-off limit on ASAP7 for a port register's distance from the mean arrival.
+set clock_max_skew 30
+
+# Repair setup to the period and keep 15 ps of hold in hand at both corners, for extraction and for flat timing at the top.
+set setup_margin 0
+set hold_margin 15
+
+# Keep a quarter of each routing layer's tracks free in the global route, as the kit's flow does.
+set routing_adjustment 0.25
+
+# The kit has no antenna rules and no diode cell, so these apply only if its technology LEF gets them.
+set antenna_cell ""
+set antenna_margin 30
+
+# fill
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,0 +1,55 @@
+# Tile clock tree and repair
+
+source flow/tile/settings.tcl
+source flow/common/corners.tcl
+source flow/common/checks.tcl
+source flow/common/summary.tcl
+puts "clock tree: $design in $build"
+
+read_db $build/placed.odb
+source flow/common/design.tcl
+
+# Build the timing graph ahead of the constraints. The fast corner's XOR and XNOR cells lack a timing group that the slow ones have, and the timer warns of it once, which the constraint check would take for a fault.
+worst_slack -max
+read_constraints $sdc
+
+# Put a buffer on every input port that meets logic, so that each port sees one known load.
+buffer_ports -inputs
+detailed_placement
+estimate_parasitics -placement
+
+# Build one tree on clk_core through the clock gates. Bound the skew, or the builder spends it on data paths and the port registers drift from the mean.
+clock_tree_synthesis -max_skew $clock_max_skew
+set reports $build/reports
+file mkdir $reports
+report_clock_latency -digits 1
+
+# Read the constraints again, so that the port budgets count from the tree's mean arrival.
+set ::clock_tree_built 1
+read_constraints $sdc
+estimate_parasitics -placement
+write_summary cts_tree $reports
+
+# repair setup, then hold at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+improve_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# reports
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/cts_setup_paths.txt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/cts_hold_paths.txt
+write_summary cts $reports
+
+# checks
+check_scan_flops
+check_scan_chains $scan_chains $build/scan_chains.txt
+check_supplies
+check_constraints
+
+write_db $build/cts.odb
+write_def $build/cts.def
+puts "clock tree: wrote $build/cts.odb"
