@@ -54,8 +54,13 @@ module cem_tile_output
     .gated_clk   (code_clk)
   );
 
+  // Clear the codes at once in reset, so the port reads zero while reset is held.
   always_ff @(posedge code_clk) begin
-    code_6 <= selected;
+    if (!rst_core_n) begin
+      code_6 <= '0;
+    end else begin
+      code_6 <= selected;
+    end
   end
 
   // Follow the code register at the port
@@ -67,7 +72,11 @@ module cem_tile_output
   );
 
   always_ff @(posedge port_clk) begin
-    dac_code <= code_6;
+    if (!rst_core_n) begin
+      dac_code <= '0;
+    end else begin
+      dac_code <= code_6;
+    end
   end
 
 endmodule

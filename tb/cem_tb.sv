@@ -35,9 +35,17 @@ module cem_tb;
   localparam logic [1:0] STATUS_ABORTED = 2'd1;
   localparam logic [1:0] STATUS_REFUSED = 2'd2;
 
-  typedef enum {OUTCOME_DONE, OUTCOME_REFUSED, OUTCOME_UNKNOWN} outcome_t;
+  // sets of STATUS codes a reset trial may end with
+  localparam logic [3:0] ALLOW_DONE = 4'b1 << STATUS_DONE;
+  localparam logic [3:0] ALLOW_ABORTED = 4'b1 << STATUS_ABORTED;
+  localparam logic [3:0] ALLOW_REFUSED = 4'b1 << STATUS_REFUSED;
+
+  typedef enum {OUTCOME_DONE, OUTCOME_REFUSED, OUTCOME_UNKNOWN, OUTCOME_MAYBE} outcome_t;
   typedef enum {CHECK_RESET, CHECK_PROBE, CHECK_WAIT, CHECK_RUN} check_state_t;
   typedef enum {RING_LOAD, RING_SHIFT, RING_FIRE} ring_kind_t;
+  typedef enum {EFFECT_ANY, EFFECT_SEEN, EFFECT_NONE, EFFECT_STATUS} effect_rule_t;
+  typedef enum {HOLD_NONE, HOLD_SHIFT, HOLD_UPDATE} hold_t;
+  typedef enum {RESET_CORE, RESET_RING, RESET_BOTH} reset_kind_t;
 
   // design ports
   logic clk_core;
@@ -96,13 +104,12 @@ module cem_tb;
   logic drive_valid[SLOTS][LANES];
   logic [WORD_BITS-1:0] drive_data[SLOTS][LANES];
 
-  // outputs seen at each edge
-  logic [LANES-1:0] seen_valid[SLOTS];
-  logic [LANE_CODE_BITS-1:0] seen_code[SLOTS];
-
   // checker state
   check_state_t check_state;
   int release_edge;
+  bit reset_pending;
+  int reset_clear_edge;
+  bit core_reset_busy;
   int latency;
   bit latency_measured;
   longint words_checked;
@@ -123,8 +130,22 @@ module cem_tb;
   int change_high[LANES];
   bit change_failed[LANES];
   string change_name[LANES];
+  bit change_optional[LANES];
+  int change_trial[LANES];
+  bit maybe_change;
+  int trial_active;
   int change_count;
   int change_delay_max;
+
+  // reset trials
+  localparam int TRIAL_MAX = 32;
+  int trial_count;
+  string trial_name[TRIAL_MAX];
+  logic [3:0] trial_allowed[TRIAL_MAX];
+  effect_rule_t trial_rule[TRIAL_MAX];
+  int trial_status_at[TRIAL_MAX][2];
+  logic [1:0] trial_status[TRIAL_MAX];
+  bit trial_effect[TRIAL_MAX];
 
   // register shadows
   bit lane_bypass[LANES];
@@ -136,7 +157,6 @@ module cem_tb;
   // ring shadow
   logic [RING_BITS-1:0] ring_shadow;
   logic [RING_BITS-1:0] ring_known;
-  logic [RING_BITS-1:0] ring_previous;
   int ring_free_edge;
   int ring_commands;
   ring_kind_t request_kind;
@@ -146,6 +166,7 @@ module cem_tb;
   outcome_t request_outcome;
   bit request_pending;
   int last_update_edge;
+  bit ring_out_cleared;
 
   // throughput window
   int measure_from;
@@ -306,6 +327,15 @@ module cem_tb;
   // settle a change once its window has passed
   function automatic void close_change(int lane);
     int delay;
+    if (change_optional[lane] && !change_failed[lane] && change_low[lane] > change_high[lane]) begin
+      $display("[%0t] lane %0d: %s did not take effect", $realtime, lane, change_name[lane]);
+      lane_target[lane] = lane_config[lane];
+      lane_bypass[lane] = lane_config[lane].bypass;
+      change_active[lane] = 1'b0;
+      return;
+    end
+    if (change_trial[lane] >= 0 && !change_failed[lane] && change_low[lane] <= change_high[lane])
+      trial_effect[change_trial[lane]] = 1;
     if (!change_failed[lane]) begin
       if (change_low[lane] > change_high[lane]) begin
         fail($sformatf("lane %0d: %s did not take effect within %0d edges of the ring update at edge %0d",
@@ -409,26 +439,38 @@ module cem_tb;
   endfunction
 
   // outputs of the words captured before the first word after reset
-  function automatic void check_quiet(int from_edge, int to_edge);
-    for (int edge_index = from_edge; edge_index <= to_edge; edge_index++)
-      for (int lane = 0; lane < LANES; lane++)
-        if (seen_valid[edge_index & SLOT_MASK][lane] !== 1'b0 ||
-            seen_code[edge_index & SLOT_MASK][CODE_WORD_BITS * lane +: CODE_WORD_BITS] !== '0)
-          report_codes(lane, edge_index, "before the first word after reset (invalid words, bypass)",
-                       '0, seen_code[edge_index & SLOT_MASK][CODE_WORD_BITS * lane +: CODE_WORD_BITS]);
+  function automatic void check_quiet(int edge_index, string context_text);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (dac_valid[lane] !== 1'b0)
+        fail($sformatf("lane %0d cycle %0d %s: expected dac_valid 0 got %b", lane, edge_index,
+                       context_text, dac_valid[lane]));
+      if (dac_code[CODE_WORD_BITS * lane +: CODE_WORD_BITS] !== '0)
+        report_codes(lane, edge_index, context_text, '0,
+                     dac_code[CODE_WORD_BITS * lane +: CODE_WORD_BITS]);
+    end
   endfunction
 
   // check the outputs registered at one edge
   function automatic void check_edge(int edge_index);
     int first_word;
-    seen_valid[edge_index & SLOT_MASK] = dac_valid;
-    seen_code[edge_index & SLOT_MASK] = dac_code;
+    // Outputs are judged from the third core edge after the reset pin falls, when the reset has
+    // cleared every register, and never before it. A run from a random start state, as the
+    // gate-level runs make, is therefore judged exactly as one from the simulator's initial values.
+    if (reset_pending && edge_index >= reset_clear_edge) begin
+      reset_pending = 1'b0;
+      record_effects();
+      reset_lanes();
+      check_state = CHECK_RESET;
+    end
+
     case (check_state)
+      CHECK_RESET: begin
+        if (!reset_pending)
+          check_quiet(edge_index, "while the core reset is held");
+      end
       CHECK_PROBE: begin
-        if (edge_index < release_edge + 3)
-          return;
         if (dac_valid === '0) begin
-          check_quiet(edge_index, edge_index);
+          check_quiet(edge_index, "before the first word after reset");
           if (edge_index > probe_edge + 3 * LATENCY) begin
             fail($sformatf("no valid output within %0d edges of the probe word captured at edge %0d",
                            3 * LATENCY, probe_edge));
@@ -451,6 +493,7 @@ module cem_tb;
       end
       CHECK_WAIT: begin
         if (dac_valid === '0) begin
+          check_quiet(edge_index, "before the first word after reset");
           if (edge_index > release_edge + 4 * LATENCY) begin
             fail($sformatf("no valid output within %0d edges after the core reset released at edge %0d",
                            4 * LATENCY, release_edge));
@@ -461,13 +504,12 @@ module cem_tb;
         first_word = edge_index - latency;
         $display("[%0t] core reset: first word captured at edge %0d, %0d edges after the release",
                  $realtime, first_word, first_word - release_edge + 1);
-        if (first_word < release_edge + 1 || first_word > release_edge + 2)
-          fail($sformatf("first word after the core reset captured at edge %0d, %0d edges after release, expected 2 or 3",
+        if (first_word != release_edge + 2)
+          fail($sformatf("first word after the core reset captured at edge %0d, %0d edges after release, expected 3",
                          first_word, first_word - release_edge + 1));
         if (dac_valid !== '1)
           fail($sformatf("lanes disagree on the first word after reset: dac_valid %b at edge %0d",
                          dac_valid, edge_index));
-        check_quiet(first_word, edge_index - 1);
         clear_models();
         check_state = CHECK_RUN;
       end
@@ -508,7 +550,25 @@ module cem_tb;
     change_high[lane] = change_last[lane];
     change_failed[lane] = 1'b0;
     change_name[lane] = name;
+    change_optional[lane] = maybe_change;
+    change_trial[lane] = trial_active;
     change_count++;
+  endfunction
+
+  // note which trial changes showed on the outputs before a core reset cleared them
+  function automatic void record_effects();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!change_active[lane] || change_trial[lane] < 0)
+        continue;
+      if (change_high[lane] < change_last[lane]) begin
+        trial_effect[change_trial[lane]] = 1;
+        $display("[%0t] lane %0d: %s took effect before the core reset", $realtime, lane,
+                 change_name[lane]);
+      end else begin
+        $display("[%0t] lane %0d: %s not seen before the core reset", $realtime, lane,
+                 change_name[lane]);
+      end
+    end
   endfunction
 
   // state a core reset leaves
@@ -633,6 +693,10 @@ module cem_tb;
     logic [RING_BITS-1:0] got;
     got = 'x;
     ring_wait(ring_free_edge);
+    if (ring_out_cleared && ring_out !== 1'b0)
+      fail($sformatf("ring_out is %b after the ring reset and before the first shift, expected 0",
+                     ring_out));
+    ring_out_cleared = 1'b0;
     for (int index = 0; index < count; index++) begin
       if (index > 0) begin
         @(negedge clk_ring);
@@ -647,7 +711,6 @@ module cem_tb;
     ring_in = 1'b0;
     ring_compare(got, count);
     track_status(got, count);
-    ring_previous = got;
     for (int index = 0; index < RING_BITS; index++) begin
       if (index < RING_BITS - count) begin
         ring_shadow[index] = ring_shadow[index + count];
@@ -692,6 +755,16 @@ module cem_tb;
         end
       end
       OUTCOME_REFUSED: ring_shadow[RING_STATUS +: 2] = STATUS_REFUSED;
+      OUTCOME_MAYBE: begin
+        ring_known[RING_STATUS +: 2] = '0;
+        if (ring_shadow[RING_WRITE]) begin
+          maybe_change = 1'b1;
+          register_write(addr, data, last_update_edge);
+          maybe_change = 1'b0;
+        end else begin
+          ring_known[DATA_BITS-1:0] = '0;
+        end
+      end
       default: begin
         ring_known[RING_STATUS +: 2] = '0;
         if (!ring_shadow[RING_WRITE])
@@ -777,9 +850,10 @@ module cem_tb;
 
   // resets
 
+  // The reset acts at the third core edge after the pin falls, and outputs are checked up to it.
   function automatic void core_reset_enter();
-    check_state = CHECK_RESET;
-    reset_lanes();
+    reset_pending = 1'b1;
+    reset_clear_edge = core_edge + 3;
   endfunction
 
   function automatic void core_reset_leave();
@@ -788,27 +862,90 @@ module cem_tb;
     check_state = CHECK_WAIT;
   endfunction
 
-  task automatic core_reset_pulse(int cycles);
-    $display("[%0t] core reset asserted for %0d cycles", $realtime, cycles);
+  // Assert the core reset at once for its minimum length and return. The caller is just past a
+  // falling core edge, so both pin changes stay clear of the rising edges of either clock.
+  task automatic core_reset_start();
+    if (core_reset_busy)
+      fail("bench: core reset asserted while the last one is still held");
+    core_reset_busy = 1'b1;
     rst_core_n = 1'b0;
     core_reset_enter();
-    #(cycles * period_ps / 1000.0);
-    rst_core_n = 1'b1;
-    core_reset_leave();
+    $display("[%0t] core reset asserted for %0d cycles", $realtime, CORE_RESET_CYCLES);
+    fork
+      begin
+        repeat (CORE_RESET_CYCLES) @(negedge clk_core);
+        rst_core_n = 1'b1;
+        core_reset_leave();
+        core_reset_busy = 1'b0;
+      end
+    join_none
   endtask
 
-  // the ring restarts with its status cleared and R's data kept
+  // R keeps its command or takes the response, so STATUS reads 0 and a read's DATA is unknown
   function automatic void ring_reset_leave();
-    ring_known[RING_STATUS +: 2] = '0;
+    ring_shadow[RING_STATUS +: 2] = STATUS_DONE;
+    ring_known[RING_STATUS +: 2] = '1;
+    if (!ring_shadow[RING_WRITE])
+      ring_known[DATA_BITS-1:0] = '0;
     ring_free_edge = ring_edge + 2;
+    ring_out_cleared = 1'b1;
   endfunction
 
-  task automatic ring_reset_pulse(int cycles);
-    $display("[%0t] ring reset asserted for %0d ring cycles", $realtime, cycles);
+  // Optionally hold ring_shift or ring_update from the first ring edge that the reset clears
+  // through the last edge that it still ignores after release. Both must leave R unchanged.
+  task automatic ring_reset_pulse(hold_t hold);
+    int fall_edge;
+    int rise_edge;
+    string held;
     rst_ring_n = 1'b0;
-    #(cycles * RING_PERIOD_NS);
+    fall_edge = ring_edge;
+    held = "";
+    if (hold == HOLD_SHIFT)
+      held = ", ring_shift held";
+    else if (hold == HOLD_UPDATE)
+      held = ", ring_update held";
+    $display("[%0t] ring reset asserted for %0d ring cycles%s", $realtime, RING_RESET_CYCLES,
+             held);
+    fork
+      #(RING_RESET_CYCLES * RING_PERIOD_NS);
+      if (hold != HOLD_NONE) begin
+        wait (ring_edge >= fall_edge + 2);
+        #1;
+        ring_in = 1'b1;
+        if (hold == HOLD_SHIFT)
+          ring_shift = 1'b1;
+        else
+          ring_update = 1'b1;
+      end
+    join
     rst_ring_n = 1'b1;
     ring_reset_leave();
+    rise_edge = ring_edge;
+    if (hold != HOLD_NONE) begin
+      wait (ring_edge >= rise_edge + 2);
+      #1;
+      ring_shift = 1'b0;
+      ring_update = 1'b0;
+      ring_in = 1'b0;
+    end
+  endtask
+
+  // wait for the first falling core edge at least 1 ns after a ring edge
+  task automatic after_ring_edge(int edge_number);
+    wait (ring_edge >= edge_number);
+    #1;
+    @(negedge clk_core);
+    if (ring_edge != edge_number)
+      fail($sformatf("bench: ring edge %0d passed before a reset was placed after it", edge_number));
+  endtask
+
+  // raise ring_update so that exactly the given ring edge samples it
+  task automatic fire_at(int edge_number, outcome_t outcome);
+    wait (ring_edge >= edge_number - 1);
+    #1;
+    if (ring_edge != edge_number - 1)
+      fail($sformatf("bench: ring edge %0d passed before its update was raised", edge_number));
+    ring_fire(outcome);
   endtask
 
   // both resets from the first instant, at their minimum lengths, then a latency probe
@@ -1259,176 +1396,259 @@ module cem_tb;
 
   // reset run
 
-  // Each trial is a short profile write to a word not written before, with a reset placed
-  // around its transfer. STATUS of every trial is shifted out together at the end, and the words
-  // are read back after that.
-  localparam int TRIALS = 9;
+  // Every trial is a lane control write that changes the mode of its lane, so the outputs show
+  // whether and when the core ran it. Its STATUS moves down R with the commands that follow and
+  // is read as it leaves ring_out, the last ones in a full shift at the end of the run.
+  localparam int TRIAL_LANE = 5;
+  localparam int PENDING_LANE = 6;
 
-  typedef enum {TRIAL_CORE, TRIAL_RING, TRIAL_BOTH, TRIAL_REFUSED, TRIAL_ABORTED} trial_kind_t;
+  function automatic int new_trial(string name, logic [3:0] allowed, effect_rule_t rule);
+    int trial;
+    trial = trial_count;
+    if (trial >= TRIAL_MAX)
+      $fatal(1, "bench: more than %0d reset trials", TRIAL_MAX);
+    trial_count++;
+    trial_name[trial] = name;
+    trial_allowed[trial] = allowed;
+    trial_rule[trial] = rule;
+    trial_status_at[trial][0] = -1;
+    trial_status_at[trial][1] = -1;
+    trial_status[trial] = 2'bxx;
+    trial_effect[trial] = 1'b0;
+    trial_active = trial;
+    $display("[%0t] trial %0d: %s", $realtime, trial, name);
+    return trial;
+  endfunction
 
-  trial_kind_t trial_kind[TRIALS];
-  real trial_offset[TRIALS];
-  logic [8:0] trial_addr[TRIALS];
-  logic [DATA_BITS-1:0] trial_word[TRIALS];
-  int trial_status_at[TRIALS];
-  logic [1:0] trial_status[TRIALS];
+  // the trial's STATUS is now at the top of R
+  function automatic void close_trial(int trial);
+    trial_status_at[trial][0] = RING_STATUS;
+    trial_status_at[trial][1] = RING_STATUS + 1;
+    trial_active = -1;
+  endfunction
 
   // follow the STATUS bits of the trials as R shifts
   function automatic void track_status(logic [RING_BITS-1:0] got, int count);
-    for (int trial = 0; trial < TRIALS; trial++) begin
-      if (trial_status_at[trial] < 0)
-        continue;
-      if (trial_status_at[trial] + 1 < count) begin
-        trial_status[trial] = got[trial_status_at[trial] +: 2];
-        trial_status_at[trial] = -1;
-      end else if (trial_status_at[trial] < count) begin
-        fail("bench: a trial's STATUS was split across two commands");
-        trial_status_at[trial] = -1;
-      end else begin
-        trial_status_at[trial] -= count;
+    for (int trial = 0; trial < trial_count; trial++)
+      for (int index = 0; index < 2; index++) begin
+        if (trial_status_at[trial][index] < 0)
+          continue;
+        if (trial_status_at[trial][index] < count) begin
+          trial_status[trial][index] = got[trial_status_at[trial][index]];
+          trial_status_at[trial][index] = -1;
+        end else begin
+          trial_status_at[trial][index] -= count;
+        end
       end
-    end
   endfunction
 
-  task automatic run_trial(int trial);
-    string name;
-    name = $sformatf("trial %0d", trial);
-    ring_load(1'b1, trial_addr[trial], '0, '0, CHAIN_STEP);
-    trial_word[trial] = ring_shadow[DATA_BITS-1:0];
-    case (trial_kind[trial])
-      TRIAL_REFUSED: begin
-        $display("[%0t] %s: update while the core is in reset", $realtime, name);
-        ring_wait(ring_edge + 1);
-        fork
-          core_reset_pulse(CORE_RESET_CYCLES);
-          begin
-            ring_wait(ring_edge + 3);
-            ring_fire(OUTCOME_REFUSED);
-            ring_free_edge = ring_edge + 1;
-          end
-        join
-        trial_status_at[trial] = RING_STATUS;
-      end
-      TRIAL_ABORTED: begin
-        $display("[%0t] %s: core reset 5 ns before the update", $realtime, name);
-        ring_wait(ring_edge + 1);
-        fork
-          core_reset_pulse(CORE_RESET_CYCLES);
-          ring_fire(OUTCOME_UNKNOWN);
-        join
-        trial_status_at[trial] = RING_STATUS;
-      end
-      default: begin
-        $display("[%0t] %s: %s reset %.1f ns after the update", $realtime, name,
-                 trial_kind[trial] == TRIAL_CORE ? "core" :
-                 trial_kind[trial] == TRIAL_RING ? "ring" : "core and ring", trial_offset[trial]);
-        fork
-          ring_fire(OUTCOME_UNKNOWN);
-          begin
-            @(posedge clk_ring);
-            #(trial_offset[trial]);
-            fork
-              if (trial_kind[trial] != TRIAL_RING)
-                core_reset_pulse(CORE_RESET_CYCLES);
-              if (trial_kind[trial] != TRIAL_CORE)
-                ring_reset_pulse(RING_RESET_CYCLES);
-            join
-          end
-        join
-        trial_status_at[trial] = (trial_kind[trial] == TRIAL_CORE) ? RING_STATUS : -1;
-      end
-    endcase
+  function automatic string status_list(logic [3:0] allowed);
+    string text;
+    text = "";
+    for (int status = 0; status < 4; status++)
+      if (allowed[status])
+        text = (text == "") ? $sformatf("%0d", status) : $sformatf("%s or %0d", text, status);
+    return text;
+  endfunction
 
-    // wait out the handshake that the core finishes after its reset; after a ring reset the
-    // next command starts in the first ring cycle that accepts it
-    if (trial_kind[trial] != TRIAL_RING && trial_kind[trial] != TRIAL_BOTH) begin
-      ring_wait(ring_edge + 12);
-      ring_free_edge = ring_edge;
-    end
+  // judge one trial from its STATUS and what the outputs showed
+  function automatic void judge_trial(int trial);
+    logic [1:0] status;
+    string effect_text;
+    string name;
+    status = trial_status[trial];
+    name = $sformatf("trial %0d, %s", trial, trial_name[trial]);
+    if (trial_effect[trial])
+      effect_text = "took effect";
+    else
+      effect_text = "showed no effect";
+    $display("[%0t] %s: STATUS %0d, the write %s", $realtime, name, status, effect_text);
+    if ($isunknown(status) || !trial_allowed[trial][status])
+      fail($sformatf("%s: STATUS %0d, expected %s", name, status,
+                     status_list(trial_allowed[trial])));
+    case (trial_rule[trial])
+      EFFECT_SEEN: begin
+        if (!trial_effect[trial])
+          fail($sformatf("%s: the write did not take effect", name));
+      end
+      EFFECT_NONE: begin
+        if (trial_effect[trial])
+          fail($sformatf("%s: the write took effect", name));
+      end
+      EFFECT_STATUS: begin
+        if (trial_effect[trial] != (status === STATUS_DONE))
+          fail($sformatf("%s: STATUS %0d but the write %s", name, status, effect_text));
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // shift in a lane control write and leave the update to the trial
+  task automatic load_lane_write(int lane, bit bypass);
+    logic [DATA_BITS-1:0] data;
+    data = '0;
+    data[0] = bypass;
+    ring_load(1'b1, ADDR_LANE_CTRL + 9'(lane), data, 256'd1, 1);
   endtask
 
-  // judge one trial from its STATUS and the word read back
-  function automatic void judge_trial(int trial, logic [23:0] low_bits);
-    bit executed;
-    bit finished;
-    string name;
-    executed = (low_bits === trial_word[trial][23:0]);
-    finished = (trial_offset[trial] > RING_DONE_CYCLES * RING_PERIOD_NS);
-    name = $sformatf("trial %0d", trial);
-    $display("[%0t] %s: STATUS %0d, write %s", $realtime, name, trial_status[trial],
-             executed ? "executed" : "not executed");
-    case (trial_kind[trial])
-      TRIAL_REFUSED: begin
-        if (trial_status[trial] !== STATUS_REFUSED)
-          fail($sformatf("%s: update during core reset gave STATUS %0d, expected 2", name,
-                         trial_status[trial]));
-        if (executed)
-          fail($sformatf("%s: refused write was executed", name));
+  // One reset placed 1 to 2 ns into a ring cycle of a transfer, counted from the update edge.
+  // The core acknowledges within 12 core cycles of the request and the ring copies the response
+  // 3 or 4 ring cycles after the update. A core reset from cycle 1 on therefore finds the write
+  // run, from cycle 2 on the outputs show it before the reset acts, and from cycle 4 on the
+  // response is already in R. A ring reset leaves STATUS 0 and lets the core finish.
+  task automatic sweep_trial(reset_kind_t kind, int cycle, bit bypass, hold_t hold);
+    int trial;
+    int update_edge;
+    logic [3:0] allowed;
+    effect_rule_t rule;
+    string what;
+    allowed = ALLOW_DONE;
+    rule = (cycle >= 2) ? EFFECT_SEEN : EFFECT_ANY;
+    if (kind == RESET_CORE && cycle <= 2)
+      allowed = ALLOW_ABORTED;
+    else if (kind == RESET_CORE && cycle == 3)
+      allowed = ALLOW_DONE | ALLOW_ABORTED;
+    if (kind == RESET_RING) begin
+      what = "ring reset";
+      rule = EFFECT_SEEN;
+    end else if (kind == RESET_CORE) begin
+      what = "core reset";
+    end else begin
+      what = "core and ring resets";
+    end
+    load_lane_write(TRIAL_LANE, bypass);
+    trial = new_trial($sformatf("%s from ring cycle %0d of a transfer", what, cycle), allowed,
+                      rule);
+    update_edge = ring_edge + 1;
+    fork
+      ring_fire(kind == RESET_RING ? OUTCOME_DONE : OUTCOME_MAYBE);
+      begin
+        after_ring_edge(update_edge + cycle);
+        if (kind != RESET_RING)
+          core_reset_start();
+        if (kind != RESET_CORE)
+          ring_reset_pulse(hold);
       end
-      TRIAL_ABORTED: begin
-        if (trial_status[trial] !== STATUS_ABORTED)
-          fail($sformatf("%s: request pending across a core reset gave STATUS %0d, expected 1",
-                         name, trial_status[trial]));
-        if (executed)
-          fail($sformatf("%s: aborted write was executed", name));
-      end
-      TRIAL_CORE: begin
-        if (trial_status[trial] !== STATUS_DONE && trial_status[trial] !== STATUS_ABORTED)
-          fail($sformatf("%s: STATUS %0d after a core reset in the transfer", name,
-                         trial_status[trial]));
-        if (trial_status[trial] === STATUS_DONE && !executed)
-          fail($sformatf("%s: STATUS 0 but the write was not executed", name));
-        if (finished && (trial_status[trial] !== STATUS_DONE || !executed))
-          fail($sformatf("%s: transfer complete before the reset did not stand", name));
-      end
-      default: begin
-        if (finished && !executed)
-          fail($sformatf("%s: transfer complete before the reset was lost", name));
-      end
-    endcase
-  endfunction
+    join
 
-  // resets alone and together, at minimum length, around ring transfers and in traffic
+    // a transfer that met the core reset ends within 8 ring cycles of its release
+    if (kind == RESET_CORE) begin
+      wait (!core_reset_busy);
+      ring_free_edge = ring_edge + RING_DONE_CYCLES;
+    end
+    close_trial(trial);
+  endtask
+
+  // a command shifted in before a ring reset and updated in the first ring cycle after it
+  task automatic pending_trial();
+    int trial;
+    load_lane_write(PENDING_LANE, 1'b0);
+    trial = new_trial("update in the first ring cycle after a ring reset", ALLOW_DONE,
+                      EFFECT_SEEN);
+    after_ring_edge(ring_edge + 1);
+    ring_reset_pulse(HOLD_NONE);
+    fire_at(ring_free_edge + 1, OUTCOME_DONE);
+    close_trial(trial);
+  endtask
+
+  // updates at the ring edges that the reset tables name around a core reset
+  task automatic edge_trials();
+    int trial;
+    int edge_number;
+
+    // sent before the ring sees the reset, so the request meets the core's first cycle out of it
+    for (int count = 1; count <= 2; count++) begin
+      load_lane_write(TRIAL_LANE, 1'b0);
+      trial = new_trial($sformatf("update at ring edge %0d after the core reset falls", count),
+                        ALLOW_ABORTED, EFFECT_NONE);
+      after_ring_edge(ring_edge + 1);
+      edge_number = ring_edge;
+      core_reset_start();
+      fire_at(edge_number + count, OUTCOME_UNKNOWN);
+      wait (!core_reset_busy);
+      ring_free_edge = ring_edge + RING_DONE_CYCLES;
+      close_trial(trial);
+    end
+
+    load_lane_write(TRIAL_LANE, 1'b0);
+    trial = new_trial("updates at ring edge 4 after the core reset falls and 1 after it rises",
+                      ALLOW_REFUSED, EFFECT_NONE);
+    after_ring_edge(ring_edge + 1);
+    edge_number = ring_edge;
+    core_reset_start();
+    fire_at(edge_number + 4, OUTCOME_REFUSED);
+    wait (!core_reset_busy);
+    fire_at(ring_edge + 1, OUTCOME_REFUSED);
+    close_trial(trial);
+
+    load_lane_write(TRIAL_LANE, 1'b0);
+    trial = new_trial("update at ring edge 3 after the core reset rises",
+                      ALLOW_DONE | ALLOW_REFUSED, EFFECT_STATUS);
+    after_ring_edge(ring_edge + 1);
+    core_reset_start();
+    wait (!core_reset_busy);
+    fire_at(ring_edge + 3, OUTCOME_MAYBE);
+    close_trial(trial);
+
+    load_lane_write(TRIAL_LANE, 1'b0);
+    trial = new_trial("updates at ring edges 2 and 4 after the core reset rises", ALLOW_DONE,
+                      EFFECT_SEEN);
+    after_ring_edge(ring_edge + 1);
+    core_reset_start();
+    wait (!core_reset_busy);
+    edge_number = ring_edge;
+    fire_at(edge_number + 2, OUTCOME_REFUSED);
+    fire_at(edge_number + 4, OUTCOME_DONE);
+    close_trial(trial);
+  endtask
+
+  // resets alone and together at their minimum lengths, in traffic, in every ring cycle of a
+  // transfer and at the edges of the core reset
   task automatic test_resets();
-    int lanes[] = '{3, 4};
-    int indexes[] = '{12, 12};
+    int lanes[] = '{3, 4, 5};
+    int indexes[] = '{12, 12, 12};
     logic [DATA_BITS-1:0] word;
-    trial_kind_t kinds[TRIALS] = '{TRIAL_CORE, TRIAL_REFUSED, TRIAL_ABORTED, TRIAL_CORE,
-                                   TRIAL_CORE, TRIAL_BOTH, TRIAL_BOTH, TRIAL_RING, TRIAL_RING};
-    real offsets[TRIALS] = '{1.5, 0.0, 0.0, 25.0, 55.0, 5.0, 45.0, 45.0, 85.0};
+    logic [DATA_BITS-1:0] data;
     set_valid_percent(90);
-    word = plant_swap(dense_word(), CHAIN_STEP * 2, 8'h18, 12);
-    word = plant_swap(word, 150, 8'h18, 12);
-    word = plant_swap(word, 200, 8'h18, 12);
+    valid_percent[TRIAL_LANE] = 100;
+    valid_percent[PENDING_LANE] = 100;
+    word = plant_swap(dense_word(), CHAIN_STEP * lanes.size(), 8'h38, 12);
     chain_write(lanes, indexes, word);
-    ring_swap(8'h18, 12);
+    ring_swap(8'h38, 12);
     filter_lanes(8'h18);
     settle();
-    run_edges(50);
 
-    for (int trial = 0; trial < TRIALS; trial++) begin
-      trial_kind[trial] = kinds[trial];
-      trial_offset[trial] = offsets[trial];
-      trial_addr[trial] = profile_address(6 + trial % 2, 16 + trial);
-      trial_status_at[trial] = -1;
-      trial_status[trial] = 2'bxx;
-      run_trial(trial);
-      if (trial == 0) begin
-        $display("[%0t] lanes filtering again after the core reset", $realtime);
-        ring_swap(8'h18, 12);
-        ring_bypass(3, 1'b0);
-        ring_bypass(4, 1'b0);
-        settle();
-      end
-    end
+    $display("[%0t] ring reset alone, lane %0d in and out of bypass", $realtime, TRIAL_LANE);
+    for (int cycle = 0; cycle < RING_DONE_CYCLES; cycle++)
+      sweep_trial(RESET_RING, cycle, cycle % 2 == 1, cycle % 2 == 1 ? HOLD_UPDATE : HOLD_SHIFT);
+    pending_trial();
 
-    $display("[%0t] STATUS of every trial shifted out", $realtime);
-    ring_read_low(trial_addr[0], RING_BITS);
-    for (int trial = 0; trial < TRIALS; trial++) begin
-      ring_read_low(trial < TRIALS - 1 ? trial_addr[trial + 1] : 9'h0ff, 24);
-      judge_trial(trial, ring_previous[23:0]);
-    end
-    run_edges(50);
+    // Descending cycles let the first core reset meet lanes filtering with profile 12, and the
+    // bypass exits after it show that the reset cleared the coefficients.
+    $display("[%0t] core reset alone, lane %0d leaving bypass", $realtime, TRIAL_LANE);
+    for (int cycle = RING_DONE_CYCLES - 1; cycle >= 0; cycle--)
+      sweep_trial(RESET_CORE, cycle, 1'b0, HOLD_NONE);
+
+    $display("[%0t] both resets together, lane %0d leaving bypass", $realtime, TRIAL_LANE);
+    for (int cycle = RING_DONE_CYCLES - 1; cycle >= 0; cycle--)
+      sweep_trial(RESET_BOTH, cycle, 1'b0, HOLD_NONE);
+
+    $display("[%0t] updates at the edges of the core reset", $realtime);
+    edge_trials();
+
+    // A full-length SWAP brings the last STATUS out of R. It loads profile 12 again, and lane 3
+    // filtering with it shows that no reset touched the profile memories.
+    $display("[%0t] STATUS of every trial shifted out, lanes 3 and 4 back to profile 12",
+             $realtime);
+    data = '0;
+    data[7:0] = 8'h18;
+    data[12:8] = 5'd12;
+    ring_load(1'b1, ADDR_SWAP, data, '1, RING_BITS);
+    ring_fire(OUTCOME_DONE);
+    ring_bypass(3, 1'b0);
+    settle();
+    for (int trial = 0; trial < trial_count; trial++)
+      judge_trial(trial);
   endtask
 
   // sequence
@@ -1463,6 +1683,12 @@ module cem_tb;
     latency = LATENCY;
     latency_measured = 1'b0;
     check_state = CHECK_RESET;
+    reset_pending = 1'b0;
+    core_reset_busy = 1'b0;
+    maybe_change = 1'b0;
+    trial_active = -1;
+    trial_count = 0;
+    ring_out_cleared = 1'b0;
     probe_edge = -1;
     hold_invalid = 1'b1;
     force_valid_until = -1;
@@ -1489,6 +1715,8 @@ module cem_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       lane_model[lane] = new();
       valid_percent[lane] = 100;
+      change_active[lane] = 1'b0;
+      change_trial[lane] = -1;
     end
     for (int memory = 0; memory < 4; memory++)
       for (int row = 0; row < 64; row++)
