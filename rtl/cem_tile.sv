@@ -49,6 +49,8 @@ module cem_tile
   logic [FEXT_BITS-1:0]                     fext_hi;
   logic                                     bypass_capture;
   logic [TERMS-1:0]                         tap_live;
+  logic                                     filter_enable;
+  logic                                     filter_clk;
   logic                                     tree_enable;
   logic [SHIFT_MAX-1:0]                     half;
   logic                                     bypass_middle;
@@ -88,6 +90,7 @@ module cem_tile
     .fext_hi             (fext_hi),
     .bypass_capture      (bypass_capture),
     .tap_live            (tap_live),
+    .filter_enable       (filter_enable),
     .tree_enable         (tree_enable),
     .half                (half),
     .bypass_middle       (bypass_middle),
@@ -143,9 +146,17 @@ module cem_tile
     .triples    (triples)
   );
 
+  // Gate the filter section's clock ahead of its own gates
+  cem_clock_gate u_filter_gate (
+    .clk         (clk_core),
+    .enable      (filter_enable),
+    .test_enable (scan_en),
+    .gated_clk   (filter_clk)
+  );
+
   // Operands
   cem_tile_operands u_operands (
-    .clk_core           (clk_core),
+    .clk                (filter_clk),
     .scan_en            (scan_en),
     .tap_on             (tap_on),
     .fext_lo            (fext_lo),
@@ -169,7 +180,7 @@ module cem_tile
   // Filter slices, one per output symbol
   for (genvar symbol = 0; symbol < SYMBOLS; symbol++) begin : slice
     cem_tile_slice u_slice (
-      .clk_core    (clk_core),
+      .clk         (filter_clk),
       .scan_en     (scan_en),
       .tree_enable (tree_enable),
       .sum_enable  (sum_enable),

@@ -22,6 +22,7 @@ module cem_tile_control
   output logic [FEXT_BITS-1:0]        fext_hi,
   output logic                        bypass_capture,
   output logic [TERMS-1:0]            tap_live,
+  output logic                        filter_enable,
   output logic                        tree_enable,
   output logic [SHIFT_MAX-1:0]        half,
   output logic                        bypass_middle,
@@ -163,6 +164,12 @@ module cem_tile_control
   for (genvar bit_index = 0; bit_index < SHIFT_MAX; bit_index++) begin : half_bit
     assign half[bit_index] = (shift_3 == SHIFT_BITS'(bit_index + 1));
   end
+
+  // Open the filter section's upper gate for any gate below it
+  // The operand gates take tap_on, the tree gates active_3 and the sum gates active_4, with no
+  // look-ahead or reset term, so this OR covers every enable below and none of them is ever high
+  // while the upper gate is shut.
+  assign filter_enable = |tap_on | active_3 | active_4;
 
   assign tree_enable = active_3;
   assign bypass_middle = bypass_3 & valid_3;

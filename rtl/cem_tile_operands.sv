@@ -3,7 +3,7 @@
 module cem_tile_operands
   import cem_pkg::*;
 (
-  input  logic                                    clk_core,
+  input  logic                                    clk,
   input  logic                                    scan_en,
   input  logic [TERMS-1:0]                        tap_on,
   input  logic [FEXT_BITS-1:0]                    fext_lo,
@@ -118,7 +118,7 @@ module cem_tile_operands
     logic [TAP_BITS-1:0] held;
 
     cem_clock_gate u_gate (
-      .clk         (clk_core),
+      .clk         (clk),
       .enable      (tap_on[tap]),
       .test_enable (scan_en),
       .gated_clk   (tap_clk)

@@ -3,7 +3,7 @@
 module cem_tile_slice
   import cem_pkg::*;
 (
-  input  logic                                clk_core,
+  input  logic                                clk,
   input  logic                                scan_en,
   input  logic                                tree_enable,
   input  logic                                sum_enable,
@@ -26,14 +26,14 @@ module cem_tile_slice
 
   // Gate the tree and sum registers
   cem_clock_gate u_tree_gate (
-    .clk         (clk_core),
+    .clk         (clk),
     .enable      (tree_enable),
     .test_enable (scan_en),
     .gated_clk   (tree_clk)
   );
 
   cem_clock_gate u_sum_gate (
-    .clk         (clk_core),
+    .clk         (clk),
     .enable      (sum_enable),
     .test_enable (scan_en),
     .gated_clk   (sum_clk)
