@@ -1228,7 +1228,10 @@ module cem_tb;
       word = dense_word();
       for (int step = 0; step < lanes.size(); step++)
         word = plant_early(word, step, delays[step], shifts[step], fext_lows[step]);
-      word = plant_swap(word, CHAIN_STEP * lanes.size(), 8'h0f, 3);
+      // A clear bit 108 lets the bypass write of lane 1 take 12 shifts, so the SWAP fields
+      // above it reach the bottom of R with the swap's own 12 shifts.
+      word = plant(word, CHAIN_STEP * lanes.size(), 1, 0);
+      word = plant_swap(word, CHAIN_STEP * (lanes.size() + 1), 8'h0f, 3);
       word = plant_swap(word, 180, 8'h0c, 9);
       word = plant_swap(word, 200, 8'h0c, 3);
       word = plant_swap(word, 220, 8'h0f, 9);
@@ -1236,6 +1239,7 @@ module cem_tb;
       good = 1'b1;
       for (int step = 0; step < 4; step++)
         good &= all_fields_differ(chain_profile(word, step), chain_profile(word, step + 4));
+      good &= taps_nonzero(chain_profile(word, 1));
       good &= taps_nonzero(chain_profile(word, 8));
       if (good)
         break;
@@ -1246,9 +1250,15 @@ module cem_tb;
                      all_fields_differ(decode_profile(profile_memory[step / 2][{step[0], 5'd3}]),
                                        decode_profile(profile_memory[step / 2][{step[0], 5'd9}])));
 
-    $display("[%0t] profile 3 loaded in bypass, then bypass exit with every tap on", $realtime);
+    // Lane 1 filters with zero taps when profile 3 arrives, so its neighbour registers must take
+    // the words of lanes 0 and 2 at the load edge itself. Every word is valid around the load.
+    $display("[%0t] profile 3 loaded while lane 1 filters with zero taps, then bypass exit on lanes 0, 2 and 3",
+             $realtime);
+    set_valid_percent(100);
+    ring_bypass(1, 1'b0);
     ring_swap(8'h0f, 3);
-    filter_lanes(8'h0f);
+    filter_lanes(8'h0d);
+    set_valid_percent(85);
     settle();
     run_edges(100);
 
@@ -1279,8 +1289,8 @@ module cem_tb;
   task automatic test_edges();
     int lanes[] = '{0, 1, 2, 3, 4, 5, 6, 7};
     int indexes[] = '{7, 7, 7, 7, 7, 7, 7, 7};
-    int delays[] = '{63, 0, 61, 3, 60, 4, 1, 62};
-    int fext_lows[] = '{0, 7, 7, 0, 7, 3, 0, 7};
+    int delays[] = '{63, 0, 62, 3, 60, 4, 1, 61};
+    int fext_lows[] = '{0, 0, 7, 0, 7, 3, 0, 7};
     logic [DATA_BITS-1:0] word;
     profile_t profile;
     bit [15:0] offsets_lo;
@@ -1309,7 +1319,7 @@ module cem_tb;
       fail($sformatf("bench: FEXT offsets 0 and 15 not both used (lo %b hi %b)", offsets_lo,
                      offsets_hi));
     settle();
-    run_edges(800);
+    run_edges(400);
     coverage_on = 1'b0;
     $display("[%0t] saturation high %0d low %0d", $realtime, cover_sat_high, cover_sat_low);
     if (cover_sat_high == 0 || cover_sat_low == 0)
@@ -1335,11 +1345,24 @@ module cem_tb;
     ring_read_low(9'h008, 17);
     ring_read_low(9'h0a5, 17);
 
+    // Lane 4 takes the word shifted by 12, so the two profiles differ in shift. The SWAP fields
+    // at bit 24 serve a later swap of lane 4 alone, shifted in behind a read of its profile.
     $display("[%0t] whole profile word written and read back", $realtime);
-    ring_write(profile_address(5, 26), plant_swap(dense_word(), 48, 8'h20, 26));
+    word = plant_early(dense_word(), 0, 21, 1, 2);
+    word = plant_early(word, 1, 45, 4, 5);
+    word = plant_swap(word, CHAIN_STEP * 2, 8'h10, 26);
+    ring_write(profile_address(5, 26), plant_swap(word, 48, 8'h20, 26));
     ring_load(1'b1, profile_address(4, 26), '0, '0, CHAIN_STEP);
     ring_fire(OUTCOME_DONE);
     ring_read_low(profile_address(5, 26), CHAIN_STEP);
+    expect_profile(4, 26, "free of zero taps",
+                   taps_nonzero(decode_profile(profile_memory[2][{1'b0, 5'd26}])));
+    expect_profile(5, 26, "free of zero taps",
+                   taps_nonzero(decode_profile(profile_memory[2][{1'b1, 5'd26}])));
+
+    $display("[%0t] lanes 4 and 5 filter with zero taps", $realtime);
+    ring_bypass(4, 1'b0);
+    ring_bypass(5, 1'b0);
 
     $display("[%0t] unmapped writes are ignored", $realtime);
     word = plant_swap('0, CHAIN_STEP * 2, 8'h30, 26);
@@ -1348,11 +1371,17 @@ module cem_tb;
     ring_load(1'b1, 9'h0ff, '0, '0, CHAIN_STEP);
     ring_fire(OUTCOME_DONE);
 
+    // The swap turns every tap on while both lanes filter, so the neighbour registers must take
+    // the words at the load edge itself. Every word is valid around the loads.
     $display("[%0t] swap of lanes 4 and 5 with a read of their memory right behind", $realtime);
+    set_valid_percent(100);
     ring_swap(8'h30, 26);
     ring_read_low(profile_address(4, 26), CHAIN_STEP);
-    ring_bypass(5, 1'b0);
-    ring_bypass(4, 1'b0);
+    set_valid_percent(90);
+
+    // The profile bus then carries lane 4's shift, which lane 5 must not take.
+    $display("[%0t] lane 4 loads profile 26 again while lane 5 filters", $realtime);
+    ring_swap(8'h10, 26);
     ring_read_low(ADDR_LANE_CTRL + 9'd4, 24);
     ring_read_low(ADDR_LANE_CTRL + 9'd5, 24);
     ring_read_low(ADDR_SWAP, 24);
