@@ -661,6 +661,14 @@ wrapper, with their test enable on ``scan_en``. The gating follows the data.
 * The tree, sum and shift stages are gated by the carried filter-active flag (not bypass and some
   tap nonzero), and the bypass side path (mapped symbols carried from edge 2 to edge 6) by the
   carried bypass flag.
+* One gate above the 70 filter-section gates (operand, tree and sum) is enabled while any word at
+  edges 2 to 4 needs the filter, so in a bypassed lane neither those gates nor the clock tree between
+  them toggle. Its enable is the OR of the downstream enables, so it never closes while one of them
+  is open.
+* The low six bits of each code (bits 5 to 0 of the code register at edge 6 and of the output port
+  register) have gates of their own. In bypass those bits are 100000 for a valid word and 000000 for
+  an invalid one, so they load only for filtered words, once when the kind of word changes, and in
+  reset.
 * The coefficient and 3c registers are gated by their load strobe ORed with the synchronized reset.
 * Data registers are gated by their valid bit where the valid bit alone qualifies them.
 

@@ -58,3 +58,33 @@ row, with the report lines behind it, is in the file named in the last column.
      - 
      - 
      - r04_function.rst
+   * - r05
+     - cem_tile
+     - routed, filled, GDS; sign-off runs A to C
+     - +13.2 (extracted)
+     - 0
+     - +30.3 SS, +12.2 FF
+     - 0
+     - 0
+     - 4,922.3
+     - r05_tile_route.rst
+   * - r06
+     - cem_tile
+     - whole sign-off, SIGNOFF PASS
+     - +15.2
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 5,079.9
+     - r06_tile_signoff.rst
+   * - r07
+     - both
+     - power of three workloads, before and after two gating changes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r07_power.rst

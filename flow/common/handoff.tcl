@@ -1,0 +1,56 @@
+# Hand-off views of one level at one corner
+
+set level $::env(HANDOFF_LEVEL)
+set corner $::env(HANDOFF_CORNER)
+source flow/[dict get {cem_tile tile cem_top top} $level]/settings.tcl
+set handoff $::env(HANDOFF_DIR)
+file mkdir $handoff
+puts "handoff: $design at the $corner corner into $handoff"
+
+# Load one corner alone, so that each timing view keeps its own clock-to-output.
+set platform $::env(FLOW_HOME)/platforms/asap7
+set_thread_count 4
+set tag [dict get {slow SS typical TT fast FF} $corner]
+foreach vt {R L} {
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
+  foreach group {INVBUF_${vt}VT_${tag}_nldm_220122 SIMPLE_${vt}VT_${tag}_nldm_211120 AO_${vt}VT_${tag}_nldm_211120 OA_${vt}VT_${tag}_nldm_211120} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_[subst $group].lib.gz
+  }
+}
+
+# Read the top's macros: the memories have a typical view alone, the tile one view per corner.
+if {$design eq "cem_top"} {
+  foreach master $memory_masters {
+    read_liberty $platform/lib/NLDM/$master.lib
+  }
+  read_liberty $tile_build/views/cem_tile_$corner.lib
+}
+
+read_db $build/final/$design.odb
+
+# Drop the driving cells from a copy of the constraints, because the model would count the clock driver into every arc.
+set view_sdc $handoff/$design.$corner.views.sdc
+set input [open $sdc]
+set output [open $view_sdc w]
+foreach line [split [read -nonewline $input] \n] {
+  if {![string match set_driving_cell* [string trim $line]]} { puts $output $line }
+}
+close $input
+close $output
+set ::clock_tree_built 1
+read_constraints $view_sdc
+file delete $view_sdc
+
+# Extract the routed wires.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+# timing view of this corner
+write_timing_model -library_name ${design}_$corner $handoff/${design}_$corner.lib
+puts "handoff: wrote $handoff/${design}_$corner.lib"
+
+# Write the abstract and the parasitics once, in the slow session. ASAP7 has one set of RC rules, so one SPEF serves every corner.
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $handoff/$design.lef
+  write_spef $handoff/$design.spef
+  puts "handoff: wrote $handoff/$design.lef and $handoff/$design.spef"
+}

@@ -1,0 +1,17 @@
+name,figure,value
+cem_tile,bench_lane_gbaud,26.5675
+cem_tile,bench_latency_cycles,7
+cem_tile,bench_load_end_ns,7156
+cem_tile,bench_load_start_ns,6214
+cem_tile,cell_area_um2,5079.91
+cem_tile,core_area_um2,7820.48
+cem_tile,die_area_um2,8024.13
+cem_tile,excepted_endpoints,8
+cem_tile,exceptions,4
+cem_tile,hold_slack_ns,0.012562
+cem_tile,period_ns,0.941
+cem_tile,power_mw,10.0945
+cem_tile,setup_slack_ns,0.015208
+cem_tile,synth_cells,27565
+cem_tile,timed_endpoints,17680
+cem_tile,wire_length_um,250154
