@@ -16,11 +16,13 @@ begin = mkdir -p $(1)/stamps $(1)/logs $(1)/reports && rm -f $(1)/stamps/$(2).*
 
 .PHONY: help ci
 help:
-	@echo "tile: tile-synth tile-floorplan tile-global-place tile-place tile-timing tile-image tile-equiv tile-early tile-ci"
-	@echo "top:  top-synth top-floorplan top-place (not yet written)"
+	@echo "tile: tile-synth tile-floorplan tile-global-place tile-place tile-timing tile-cts tile-route tile-final tile-image tile-views tile-equiv tile-early tile-ci"
+	@echo "top:  top-synth top-floorplan top-place top-image top-early top-check top-ci"
 	@echo "ci:   the continuous integration run"
 
-ci: tile-ci
+# Continuous integration: both levels' function checks, the tile through global placement and the placed top.
+ci:
+	scripts/ci.sh
 
 ## Tile
 
@@ -31,28 +33,45 @@ TILE_RTL := rtl/cem_pkg.sv rtl/cem_clock_gate.sv $(sort $(wildcard rtl/cem_tile*
 TILE_PNG := build/$(TILE).png
 TILE_SDC := constraints/$(TILE).func.sdc
 TILE_LAYOUT_COMMON := $(TILE_SDC) flow/common/platform.tcl flow/common/design.tcl flow/common/checks.tcl flow/tile/settings.tcl
+TILE_CORNERS_COMMON := $(TILE_SDC) flow/common/corners.tcl flow/common/design.tcl flow/common/checks.tcl flow/common/summary.tcl flow/tile/settings.tcl
 
 TILE_SYNTH_KEY := $(call key,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl tools/tools.mk tools/count_cells.awk)
 TILE_FLOORPLAN_KEY := $(call key,$(TILE_LAYOUT_COMMON) flow/tile/floorplan.tcl flow/tile/pins.tcl flow/tile/pdn.tcl flow/common/scan_swap.tcl,$(TILE_SYNTH_KEY))
 TILE_GLOBAL_PLACE_KEY := $(call key,$(TILE_LAYOUT_COMMON) flow/tile/global_place.tcl flow/common/scan_stitch.tcl,$(TILE_FLOORPLAN_KEY))
 TILE_PLACE_KEY := $(call key,$(TILE_LAYOUT_COMMON) flow/tile/place.tcl,$(TILE_GLOBAL_PLACE_KEY))
 TILE_TIMING_KEY := $(call key,$(TILE_LAYOUT_COMMON) flow/tile/timing.tcl,$(TILE_PLACE_KEY))
-TILE_IMAGE_KEY := $(call key,flow/common/image.tcl,$(TILE_PLACE_KEY))
+TILE_CTS_KEY := $(call key,$(TILE_CORNERS_COMMON) flow/tile/cts.tcl,$(TILE_PLACE_KEY))
+TILE_ROUTE_KEY := $(call key,$(TILE_CORNERS_COMMON) flow/tile/route.tcl,$(TILE_CTS_KEY))
+TILE_FINAL_KEY := $(call key,$(TILE_CORNERS_COMMON) flow/tile/final.tcl flow/common/merge_gds.py,$(TILE_ROUTE_KEY))
+TILE_IMAGE_KEY := $(call key,flow/common/image.tcl,$(TILE_FINAL_KEY))
 
 TILE_SYNTH := $(TILE_BUILD)/stamps/synth.$(TILE_SYNTH_KEY)
 TILE_FLOORPLAN := $(TILE_BUILD)/stamps/floorplan.$(TILE_FLOORPLAN_KEY)
 TILE_GLOBAL_PLACE := $(TILE_BUILD)/stamps/global_place.$(TILE_GLOBAL_PLACE_KEY)
 TILE_PLACE := $(TILE_BUILD)/stamps/placed.$(TILE_PLACE_KEY)
 TILE_TIMING := $(TILE_BUILD)/stamps/timing.$(TILE_TIMING_KEY)
+TILE_CTS := $(TILE_BUILD)/stamps/cts.$(TILE_CTS_KEY)
+TILE_ROUTE := $(TILE_BUILD)/stamps/route.$(TILE_ROUTE_KEY)
+TILE_FINAL := $(TILE_BUILD)/stamps/final.$(TILE_FINAL_KEY)
 TILE_IMAGE := $(TILE_BUILD)/stamps/image.$(TILE_IMAGE_KEY)
 
-.PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-timing tile-image tile-ci
+# The views are written from the latest tile stage: a later stage takes over by naming its database and stamp here.
+TILE_VIEWS_SOURCE := final/$(TILE)
+TILE_VIEWS_AFTER := $(TILE_FINAL)
+TILE_VIEWS_KEY := $(call key,$(TILE_SDC) flow/tile/settings.tcl flow/common/design.tcl flow/common/checks.tcl flow/tile/views.tcl,$(TILE_VIEWS_SOURCE) $(notdir $(TILE_VIEWS_AFTER)))
+TILE_VIEWS := $(TILE_BUILD)/stamps/views.$(TILE_VIEWS_KEY)
+
+.PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-timing tile-cts tile-route tile-final tile-image tile-views tile-ci
 tile-synth: $(TILE_SYNTH)
 tile-floorplan: $(TILE_FLOORPLAN)
 tile-global-place: $(TILE_GLOBAL_PLACE)
 tile-place: $(TILE_PLACE)
 tile-timing: $(TILE_TIMING)
+tile-cts: $(TILE_CTS)
+tile-route: $(TILE_ROUTE)
+tile-final: $(TILE_FINAL)
 tile-image: $(TILE_IMAGE)
+tile-views: $(TILE_VIEWS)
 
 # synthesis, then cells by kind
 $(TILE_SYNTH):
@@ -83,22 +102,53 @@ $(TILE_TIMING): | $(TILE_PLACE)
 	BUILD=$(TILE_BUILD) $(call layout,flow/tile/timing.tcl) 2>&1 | tee $(TILE_BUILD)/logs/timing.log
 	touch $@
 
+# Clock tree, then setup and hold repair at both corners.
+$(TILE_CTS): | $(TILE_PLACE)
+	$(call begin,$(TILE_BUILD),cts)
+	BUILD=$(TILE_BUILD) $(call layout,flow/tile/cts.tcl) 2>&1 | tee $(TILE_BUILD)/logs/cts.log
+	touch $@
+
+# Global route, which stops on overflow, repair on its wires, then detailed route, which stops on any marker.
+$(TILE_ROUTE): | $(TILE_CTS)
+	$(call begin,$(TILE_BUILD),route)
+	BUILD=$(TILE_BUILD) $(call layout,flow/tile/route.tcl) 2>&1 | tee $(TILE_BUILD)/logs/route.log
+	touch $@
+
+# Fill, the final database, DEF and netlist, then the GDS merged with the kit's cells by KLayout.
+$(TILE_FINAL): | $(TILE_ROUTE)
+	$(call begin,$(TILE_BUILD),final)
+	BUILD=$(TILE_BUILD) $(call layout,flow/tile/final.tcl) 2>&1 | tee $(TILE_BUILD)/logs/final.log
+	GDS_DEF=$(TILE_BUILD)/final/$(TILE).def GDS_OUT=$(TILE_BUILD)/final/$(TILE).gds \
+	  klayout -zz -r flow/common/merge_gds.py 2>&1 | tee $(TILE_BUILD)/logs/gds.log
+	test -s $(TILE_BUILD)/final/$(TILE).gds
+	touch $@
+
 # The picture is drawn by OpenROAD from the DEF, as the layout's own database is not readable there.
-$(TILE_IMAGE): | $(TILE_PLACE)
+$(TILE_IMAGE): | $(TILE_FINAL)
 	$(call begin,$(TILE_BUILD),image)
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$${XDG_RUNTIME_DIR:-/tmp/runtime-$$(id -u)} \
-	  IMAGE_DEF=$(TILE_BUILD)/placed.def IMAGE_PNG=$(TILE_PNG) \
+	  IMAGE_DEF=$(TILE_BUILD)/final/$(TILE).def IMAGE_PNG=$(TILE_PNG) \
 	  openroad -no_init -exit flow/common/image.tcl 2>&1 | tee $(TILE_BUILD)/logs/image.log
 	test -s $(TILE_PNG)
 	touch $@
 
-# Equivalence of a stage's netlist to the RTL, with scan held off: make tile-equiv-global_place or tile-equiv-placed.
+# Abstract and timing views for the top, each corner's Liberty in a session of its own.
+$(TILE_VIEWS): | $(TILE_VIEWS_AFTER)
+	$(call begin,$(TILE_BUILD),views)
+	for corner in slow typical fast; do \
+	  BUILD=$(TILE_BUILD) VIEW_SOURCE=$(TILE_VIEWS_SOURCE) VIEW_CORNER=$$corner $(call layout,flow/tile/views.tcl) 2>&1 | tee $(TILE_BUILD)/logs/views_$$corner.log; \
+	done
+	test -s $(TILE_BUILD)/views/$(TILE).lef
+	touch $@
+
+# Equivalence of a stage's netlist to the RTL, with scan held off: make tile-equiv-global_place, tile-equiv-placed or tile-equiv-route.
 # The checker refuses paths through links, so it runs in the build folder's real path.
 TILE_EQUIV_STAGE ?= placed
 .PHONY: tile-equiv
 tile-equiv: tile-equiv-$(TILE_EQUIV_STAGE)
 tile-equiv-global_place: | $(TILE_GLOBAL_PLACE)
 tile-equiv-placed: | $(TILE_PLACE)
+tile-equiv-route: | $(TILE_ROUTE)
 tile-equiv-%:
 	rm -rf $(TILE_REAL)/equiv_$* && mkdir -p $(TILE_REAL)/equiv_$*/inputs
 	cp -r $(TILE_BUILD)/synth/hints $(TILE_REAL)/equiv_$*/inputs/hints
@@ -115,14 +165,238 @@ tile-early:
 	test -s $(TILE_EARLY_DEF)
 	signoff run signoff/$(TILE).toml --early $(TILE_EARLY_DEF)
 
-# Continuous integration: through global placement, its equivalence and the early sign-off on it.
+# Continuous integration: through global placement, its equivalence, the early sign-off and the floorplan check on it.
 tile-ci: $(TILE_GLOBAL_PLACE)
 	$(MAKE) tile-equiv TILE_EQUIV_STAGE=global_place
 	$(MAKE) tile-early TILE_EARLY_DEF=$(TILE_BUILD)/global_place.def
+	CHECK_LEVEL=tile CHECK_DEF=$(TILE_BUILD)/global_place.def openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(TILE_BUILD)/logs/check_floorplan.log
+	CHECK_SCRATCH=$(TILE_BUILD)/check_self_test scripts/test_check_floorplan.sh tile $(TILE_BUILD)/global_place.def
 
-## Top (placeholders, extended with the top's flow)
+## Top
 
-.PHONY: top-synth top-floorplan top-place
-top-synth top-floorplan top-place:
-	@echo "$@: the top's flow is not written yet"
-	@false
+TOP := cem_top
+TOP_BUILD := build/$(TOP)
+TOP_RTL := rtl/cem_pkg.sv rtl/cem_clock_gate.sv rtl/cem_sync.sv rtl/cem_reset_sync.sv rtl/cem_hist_ram.sv rtl/cem_prof_ram.sv \
+  rtl/cem_input_regs.sv rtl/cem_feeder.sv rtl/cem_history_pointer.sv rtl/cem_loader_slice.sv rtl/cem_loader.sv \
+  rtl/cem_config.sv rtl/cem_ring.sv rtl/cem_top.sv
+TOP_PNG := build/$(TOP).png
+TOP_SDC := constraints/$(TOP).func.sdc
+TOP_LAYOUT_COMMON := $(TOP_SDC) flow/common/platform.tcl flow/common/design.tcl flow/common/checks.tcl flow/top/settings.tcl
+TOP_CORNERS_COMMON := $(TOP_SDC) flow/common/corners.tcl flow/common/design.tcl flow/common/checks.tcl flow/common/summary.tcl flow/top/settings.tcl
+
+# The tile is a black box, read from its slow view, and the memories' views come last.
+MEMORY_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
+TOP_MACRO_LIBS := $(TILE_BUILD)/views/$(TILE)_slow.lib $(MEMORY_LIBS)
+
+TOP_SYNTH_KEY := $(call key,$(TOP_RTL) $(TOP_SDC) $(MEMORY_LIBS) tools/synth.tcl tools/tools.mk tools/count_cells.awk,$(TILE_VIEWS_KEY))
+TOP_FLOORPLAN_KEY := $(call key,$(TOP_LAYOUT_COMMON) flow/top/floorplan.tcl flow/top/macros.tcl flow/top/pins.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl,$(TOP_SYNTH_KEY))
+TOP_PLACE_KEY := $(call key,$(TOP_LAYOUT_COMMON) flow/top/place.tcl flow/top/scan_stitch.tcl,$(TOP_FLOORPLAN_KEY))
+TOP_CTS_KEY := $(call key,$(TOP_CORNERS_COMMON) flow/top/cts.tcl flow/top/tile_clocks.tcl,$(TOP_PLACE_KEY))
+TOP_ROUTE_KEY := $(call key,$(TOP_CORNERS_COMMON) flow/top/route.tcl flow/top/tile_clocks.tcl,$(TOP_CTS_KEY))
+TOP_FINAL_KEY := $(call key,$(TOP_CORNERS_COMMON) flow/top/final.tcl flow/top/merge_gds.py,$(TOP_ROUTE_KEY))
+TOP_IMAGE_KEY := $(call key,flow/top/picture.tcl,$(TOP_FINAL_KEY))
+
+TOP_SYNTH := $(TOP_BUILD)/stamps/synth.$(TOP_SYNTH_KEY)
+TOP_FLOORPLAN := $(TOP_BUILD)/stamps/floorplan.$(TOP_FLOORPLAN_KEY)
+TOP_PLACE := $(TOP_BUILD)/stamps/placed.$(TOP_PLACE_KEY)
+TOP_CTS := $(TOP_BUILD)/stamps/cts.$(TOP_CTS_KEY)
+TOP_ROUTE := $(TOP_BUILD)/stamps/route.$(TOP_ROUTE_KEY)
+TOP_FINAL := $(TOP_BUILD)/stamps/final.$(TOP_FINAL_KEY)
+TOP_IMAGE := $(TOP_BUILD)/stamps/image.$(TOP_IMAGE_KEY)
+
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-image top-early top-check top-ci
+top-synth: $(TOP_SYNTH)
+top-floorplan: $(TOP_FLOORPLAN)
+top-place: $(TOP_PLACE)
+top-cts: $(TOP_CTS)
+top-route: $(TOP_ROUTE)
+top-final: $(TOP_FINAL)
+top-image: $(TOP_IMAGE)
+
+# synthesis on the tile's views, then cells by kind
+$(TOP_SYNTH): | $(TILE_VIEWS)
+	$(call begin,$(TOP_BUILD),synth)
+	$(call synthesize,$(TOP),$(TOP_BUILD)/synth,$(TOP_SDC),$(TOP_RTL) $(TOP_MACRO_LIBS)) 2>&1 | tee $(TOP_BUILD)/logs/synth.log
+	$(call count_cells,$(TOP),$(TOP_BUILD)/synth/$(TOP).v,$(TOP_BUILD)/reports/synth_counts.txt,$(TOP_MACRO_LIBS))
+	cat $(TOP_BUILD)/reports/synth_counts.txt
+	touch $@
+
+# Each layout stage saves its database and DEF in the top's build folder.
+$(TOP_FLOORPLAN): | $(TOP_SYNTH)
+	$(call begin,$(TOP_BUILD),floorplan)
+	BUILD=$(TOP_BUILD) TILE_BUILD=$(TILE_BUILD) $(call layout,flow/top/floorplan.tcl) 2>&1 | tee $(TOP_BUILD)/logs/floorplan.log
+	touch $@
+
+$(TOP_PLACE): | $(TOP_FLOORPLAN)
+	$(call begin,$(TOP_BUILD),placed)
+	BUILD=$(TOP_BUILD) TILE_BUILD=$(TILE_BUILD) $(call layout,flow/top/place.tcl) 2>&1 | tee $(TOP_BUILD)/logs/place.log
+	touch $@
+
+# Clock trees with the memories on the register tree, then setup and hold repair at both corners.
+$(TOP_CTS): | $(TOP_PLACE)
+	$(call begin,$(TOP_BUILD),cts)
+	BUILD=$(TOP_BUILD) TILE_BUILD=$(TILE_BUILD) $(call layout,flow/top/cts.tcl) 2>&1 | tee $(TOP_BUILD)/logs/cts.log
+	touch $@
+
+# Global route, which stops on overflow, setup repair on its wires, detailed route, then hold repair on the extracted wires
+# and a second detailed route, which stops on any marker.
+$(TOP_ROUTE): | $(TOP_CTS)
+	$(call begin,$(TOP_BUILD),route)
+	BUILD=$(TOP_BUILD) TILE_BUILD=$(TILE_BUILD) $(call layout,flow/top/route.tcl) 2>&1 | tee $(TOP_BUILD)/logs/route.log
+	touch $@
+
+# Fill, the final database, DEF and netlist, then the GDS merged with the tile's layout and the kit's cells by KLayout.
+$(TOP_FINAL): | $(TOP_ROUTE)
+	$(call begin,$(TOP_BUILD),final)
+	BUILD=$(TOP_BUILD) TILE_BUILD=$(TILE_BUILD) $(call layout,flow/top/final.tcl) 2>&1 | tee $(TOP_BUILD)/logs/final.log
+	GDS_DEF=$(TOP_BUILD)/final/$(TOP).def GDS_OUT=$(TOP_BUILD)/final/$(TOP).gds \
+	  TILE_LEF=$(TILE_BUILD)/views/$(TILE).lef TILE_GDS=$(TILE_BUILD)/final/$(TILE).gds \
+	  klayout -zz -r flow/top/merge_gds.py 2>&1 | tee $(TOP_BUILD)/logs/gds.log
+	test -s $(TOP_BUILD)/final/$(TOP).gds
+	touch $@
+
+# The picture of the routed top, drawn by OpenROAD from the final DEF.
+$(TOP_IMAGE): | $(TOP_FINAL)
+	$(call begin,$(TOP_BUILD),image)
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$${XDG_RUNTIME_DIR:-/tmp/runtime-$$(id -u)} \
+	  BUILD=$(TOP_BUILD) TILE_BUILD=$(TILE_BUILD) STAGE=final/$(TOP) IMAGE_PNG=$(TOP_PNG) \
+	  openroad -no_init -exit flow/top/picture.tcl 2>&1 | tee $(TOP_BUILD)/logs/image.log
+	test -s $(TOP_PNG)
+	touch $@
+
+# Early sign-off of the constraints and taps on a placed DEF.
+TOP_EARLY_DEF ?= $(TOP_BUILD)/placed.def
+top-early:
+	test -s $(TOP_EARLY_DEF)
+	signoff run -j 4 signoff/$(TOP).toml --early $(TOP_EARLY_DEF)
+
+# Floorplan and scan check of a placed DEF, and its self-test.
+TOP_CHECK_DEF ?= $(TOP_BUILD)/placed.def
+top-check:
+	CHECK_LEVEL=top CHECK_DEF=$(TOP_CHECK_DEF) TILE_BUILD=$(TILE_BUILD) openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(TOP_BUILD)/logs/check_floorplan.log
+	CHECK_SCRATCH=$(TOP_BUILD)/check_self_test TILE_BUILD=$(TILE_BUILD) scripts/test_check_floorplan.sh top $(TOP_CHECK_DEF)
+
+# Continuous integration: synthesis on the tile's views, placement, the early sign-off and the floorplan check.
+top-ci: $(TOP_PLACE)
+	$(MAKE) top-early
+	$(MAKE) top-check
+
+## Project checks
+
+include tools/checks.mk
+
+# The checks read whatever the build holds and build nothing, so a missing netlist or report fails them.
+CHECKS_BUILD := build/checks
+CHECK_SEED ?= 1
+CHECK_TILE_NETLIST ?= $(firstword $(wildcard $(TILE_BUILD)/final/$(TILE).v) $(TILE_BUILD)/placed.odb)
+CHECK_TOP_NETLIST ?= $(firstword $(wildcard $(TOP_BUILD)/final/$(TOP).v) $(TOP_BUILD)/placed.odb)
+CHECK_RTL := $(TOP_RTL) $(filter-out $(TOP_RTL),$(TILE_RTL))
+check_environment = SIMULATE=$(SIMULATE) LAYOUT='$(call layout,)' CHECK_SEED=$(CHECK_SEED)
+
+.PHONY: checks check-selftests check-scan-tile check-scan-top check-reset-x check-latency
+.PHONY: check-scan-tile-selftest check-scan-top-selftest check-reset-x-selftest check-latency-selftest
+checks: check-scan-tile check-scan-top check-reset-x check-latency
+check-selftests: check-scan-tile-selftest check-scan-top-selftest check-reset-x-selftest check-latency-selftest
+
+# Scan shift through every chain of a level's netlist, against its chain report.
+check-scan-tile:
+	$(check_environment) CHECK_NETLIST=$(CHECK_TILE_NETLIST) CHECK_SCRATCH=$(CHECKS_BUILD)/scan_tile scripts/check_scan.sh tile
+
+check-scan-top:
+	$(check_environment) CHECK_NETLIST=$(CHECK_TOP_NETLIST) CHECK_SCRATCH=$(CHECKS_BUILD)/scan_top scripts/check_scan.sh top
+
+check-scan-tile-selftest:
+	$(check_environment) CHECK_NETLIST=$(CHECK_TILE_NETLIST) CHECK_SCRATCH=$(CHECKS_BUILD)/scan_tile_selftest scripts/test_check_scan.sh tile
+
+check-scan-top-selftest:
+	$(check_environment) CHECK_NETLIST=$(CHECK_TOP_NETLIST) CHECK_SCRATCH=$(CHECKS_BUILD)/scan_top_selftest scripts/test_check_scan.sh top
+
+# No control output unknown after both resets, on the top's RTL and on its netlist with the tiles' netlists.
+check-reset-x:
+	$(check_environment) CHECK_RTL='$(CHECK_RTL)' CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_TILE_NETLIST=$(CHECK_TILE_NETLIST) \
+	  CHECK_SCRATCH=$(CHECKS_BUILD)/reset_x scripts/check_reset_x.sh
+
+check-reset-x-selftest:
+	$(check_environment) CHECK_RTL='$(CHECK_RTL)' CHECK_SCRATCH=$(CHECKS_BUILD)/reset_x_selftest scripts/test_check_reset_x.sh
+
+# Latency of every lane from the input register to the output register, on the RTL.
+check-latency:
+	$(check_environment) CHECK_RTL='$(CHECK_RTL)' CHECK_SCRATCH=$(CHECKS_BUILD)/latency scripts/check_latency.sh
+
+check-latency-selftest:
+	$(check_environment) CHECK_RTL='$(CHECK_RTL)' CHECK_SCRATCH=$(CHECKS_BUILD)/latency_selftest scripts/test_check_latency.sh
+
+# Power, clock gating, threshold voltage mix, utilization and flat timing of the whole design, on the final netlists.
+# The first three take the top's placed netlist while it is not routed, and say so; flat timing fails until it is.
+CHECK_TOP_FINAL := $(TOP_BUILD)/final/$(TOP).v
+check_design_environment = $(check_environment) SIMULATE_ACTIVITY=$(SIMULATE_ACTIVITY) CHECK_TILE_NETLIST=$(CHECK_TILE_NETLIST) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST)
+
+.PHONY: check-power check-gating check-vt check-utilization check-flat-timing
+.PHONY: check-power-selftest check-gating-selftest check-vt-selftest check-utilization-selftest check-flat-timing-selftest
+checks: check-power check-gating check-vt check-utilization check-flat-timing
+check-selftests: check-power-selftest check-gating-selftest check-vt-selftest check-utilization-selftest check-flat-timing-selftest
+
+# Idle, partial and full-load standard-cell power from the bench's runs on the netlists; figures in build/checks/power/power.txt.
+check-power:
+	$(check_design_environment) CHECK_SCRATCH=$(CHECKS_BUILD)/power scripts/check_power.sh
+
+# The self-test takes its activity from the latest check-power run.
+check-power-selftest:
+	$(check_design_environment) CHECK_POWER_GOOD=$(CHECKS_BUILD)/power CHECK_SCRATCH=$(CHECKS_BUILD)/power_selftest scripts/test_check_power.sh
+
+# Flops behind clock gates, traced on both levels' netlists.
+check-gating:
+	$(check_design_environment) CHECK_SCRATCH=$(CHECKS_BUILD)/gating scripts/check_gating.sh
+
+check-gating-selftest:
+	$(check_design_environment) CHECK_SCRATCH=$(CHECKS_BUILD)/gating_selftest scripts/test_check_gating.sh
+
+# SLVT share of the cells of every tile and the top.
+check-vt:
+	$(check_design_environment) CHECK_SCRATCH=$(CHECKS_BUILD)/vt scripts/check_vt.sh
+
+check-vt-selftest:
+	$(check_design_environment) CHECK_SCRATCH=$(CHECKS_BUILD)/vt_selftest scripts/test_check_vt.sh
+
+# Final utilization of the tile and of the top's west strip with its memories.
+check-utilization:
+	CHECK_SCRATCH=$(CHECKS_BUILD)/utilization scripts/check_utilization.sh
+
+check-utilization-selftest:
+	CHECK_SCRATCH=$(CHECKS_BUILD)/utilization_selftest scripts/test_check_utilization.sh
+
+# Setup and hold of the top with all eight tiles and both levels' parasitics, in both modes at both corners.
+check-flat-timing:
+	$(check_environment) CHECK_TOP_NETLIST=$(CHECK_TOP_FINAL) CHECK_SCRATCH=$(CHECKS_BUILD)/flat_timing scripts/check_flat_timing.sh
+
+check-flat-timing-selftest:
+	$(check_environment) CHECK_TOP_NETLIST=$(CHECK_TOP_FINAL) CHECK_SCRATCH=$(CHECKS_BUILD)/flat_timing_selftest scripts/test_check_flat_timing.sh
+
+## Hand-off and sign-off
+
+HANDOFF := build/handoff
+HANDOFF_KEY := $(call key,flow/common/handoff.tcl flow/tile/settings.tcl flow/top/settings.tcl $(wildcard constraints/*.sdc),$(TILE_FINAL_KEY) $(TOP_FINAL_KEY))
+HANDOFF_STAMP := $(HANDOFF)/stamps/handoff.$(HANDOFF_KEY)
+
+.PHONY: handoff signoff
+handoff: $(HANDOFF_STAMP)
+
+# Each level's GDS, LEF, Liberty at three corners, netlist, SPEF and SDC by mode, each corner in a session of its own.
+$(HANDOFF_STAMP): | $(TILE_FINAL) $(TOP_FINAL)
+	$(call begin,$(HANDOFF),handoff)
+	for level in $(TILE) $(TOP); do \
+	  for corner in slow typical fast; do \
+	    HANDOFF_LEVEL=$$level HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF)/$$level $(call layout,flow/common/handoff.tcl) \
+	      2>&1 | tee $(HANDOFF)/logs/$$level.$$corner.log; \
+	  done; \
+	  cp build/$$level/final/$$level.gds build/$$level/final/$$level.v $(HANDOFF)/$$level/; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	done
+	ls -l $(HANDOFF)/$(TILE) $(HANDOFF)/$(TOP)
+	touch $@
+
+# Rebuild both levels to GDS, run the sign-off command on the tile and then the top, and the project's own checks.
+signoff: $(HANDOFF_STAMP)
+	signoff run signoff/$(TILE).toml -j 4
+	signoff run signoff/$(TOP).toml -j 4
+	$(MAKE) -k checks

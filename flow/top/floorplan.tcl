@@ -16,7 +16,7 @@ foreach master $memory_masters {
 }
 read_lef $tile_lef
 read_liberty $tile_lib
-read_verilog $build/synth.v
+read_verilog $build/synth/$design.v
 link_design $design
 read_constraints $sdc
 
@@ -53,7 +53,7 @@ set row_height [expr {double([$row getHeight]) / $dbu}]
 set site_width [expr {double([$row getWidth]) / $dbu}]
 puts [format "floorplan: top cells %.1f um2, memories %.1f um2, tile %.3f x %.3f um" $cell_area $memory_area $tile_width $tile_height]
 
-# Stack the tiles with channels of whole rows, and keep margins north and south for the top's cells.
+# Stack the tiles with channels of whole rows, and keep margins north and south.
 set tile_pitch [expr {ceil(($tile_height + $tile_channel) / $row_height - 1e-6) * $row_height}]
 set die_height [expr {2 * $edge_margin + ($lanes - 1) * $tile_pitch + $tile_height}]
 set die_height [expr {ceil($die_height / $row_height - 1e-6) * $row_height}]
@@ -85,6 +85,10 @@ source flow/top/pins.tcl
 # scan flops
 source flow/common/scan_swap.tcl
 global_connect
+
+# Time the design once before the checks. The tied neighbour inputs of tiles 0 and 7 warn at the first update (STA-3793),
+# which is expected and no gap in the constraints.
+report_worst_slack -max
 
 # checks
 check_scan_flops

@@ -1,7 +1,8 @@
 # Top picture of one stage
 
 source flow/top/settings.tcl
-set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "floorplan"}]
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placed"}]
+set png [expr {[info exists ::env(IMAGE_PNG)] ? $::env(IMAGE_PNG) : "$build/$stage.png"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count 4
 puts "picture: $build/$stage.def"
@@ -17,6 +18,7 @@ foreach master $memory_masters {
 read_lef $tile_lef
 read_def $build/$stage.def
 
-# Leave out the rails, which hide the cells.
-save_image -resolution 0.25 -display_option {Layers/M1 false} -display_option {Layers/M2 false} $build/$stage.png
-puts "picture: wrote $build/$stage.png"
+# Leave out the supply grid, which hides the cells.
+file delete $png
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $png
+puts "picture: wrote $png"

@@ -14,7 +14,13 @@ read_db $build/floorplan.odb
 source flow/common/design.tcl
 read_constraints $sdc
 
-# Place the top's cells by timing around the fixed tiles and memories.
+# Place once by wire length alone, to order the chains.
+global_placement -density $place_density
+
+# scan chains
+source flow/top/scan_stitch.tcl
+
+# Place the top's cells again by timing around the fixed tiles and memories, with the chains in.
 global_placement -timing_driven -density $place_density
 
 # Pull back to the strip every cell that global placement left over the column of tiles, which has no rows, so that legalization finds it a site beside its tile and not across the die.
@@ -58,14 +64,14 @@ check_constraints
 estimate_parasitics -placement
 set reports $build/reports
 file mkdir $reports
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/place_setup_paths.txt
-report_checks -path_delay max -group_path_count 200 -format end > $reports/place_setup_ends.txt
-report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/place_hold_paths.txt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/placed_setup_paths.txt
+report_checks -path_delay max -group_path_count 200 -format end > $reports/placed_setup_ends.txt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/placed_hold_paths.txt
 puts [format "placement: worst setup slack %.1f ps, total %.1f ps, at the slow corner with ideal clocks" [worst_slack -max] [total_negative_slack -max]]
 
 # Report how far the driver of each tile's symbol inputs stands from the tile's pin, to show whether the feeders sit beside their tiles.
 set dbu [$block getDbUnitsPerMicron]
-set feeders [open $reports/place_feeders.txt w]
+set feeders [open $reports/placed_feeders.txt w]
 puts $feeders "tile pins mean_um max_um"
 foreach inst $tiles {
   set distances {}
@@ -84,19 +90,44 @@ foreach inst $tiles {
 }
 close $feeders
 
-# Report the strip's use: the top's cells, taps and memories over its area west of the tiles.
+# Count the top's cells, and report the strip's use: its cells, taps and memories over its area west of the tiles.
 set strip_area 0.0
+set strip_cells 0
 set cells 0
+set flops 0
+set buffers 0
 foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set standard [expr {![[$inst getMaster] isBlock] && $master ne $tap_cell}]
+  if {$standard} {
+    incr cells
+    if {[string match SDF* $master]} { incr flops }
+    if {[regexp {^(BUF|INV|HB)} $master]} { incr buffers }
+  }
   set box [$inst getBBox]
   if {[$box xMax] > $column_west} continue
   set strip_area [expr {$strip_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
-  if {![[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $tap_cell} { incr cells }
+  incr strip_cells $standard
 }
 set die [$block getDieArea]
 set utilization [expr {100.0 * $strip_area * $dbu * $dbu / ($column_west - [$die xMin]) / [$die dy]}]
-puts [format "placement: %d cells in the strip, which is %.1f%% full with the memories and taps" $cells $utilization]
+puts [format "placement: %d cells in the strip, which is %.1f%% full with the memories and taps" $strip_cells $utilization]
 
-write_db $build/place.odb
-write_def $build/place.def
-puts "placement: wrote $build/place.odb"
+# summary
+set summary [open $reports/placed_summary.txt w]
+foreach {label value} [list \
+  die_um [format "%.3f x %.3f" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]] \
+  cells $cells \
+  flops $flops \
+  buffers_inverters $buffers \
+  strip_utilization_pct [format %.1f $utilization] \
+  setup_slack_ps [format %.1f [worst_slack -max]] \
+  setup_tns_ps [format %.1f [total_negative_slack -max]] \
+  hold_slack_ps [format %.1f [worst_slack -min]]] {
+  puts $summary "$label\t$value"
+}
+close $summary
+
+write_db $build/placed.odb
+write_def $build/placed.def
+puts "placement: wrote $build/placed.odb"

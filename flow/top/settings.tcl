@@ -14,11 +14,17 @@ set lanes 8
 # floorplan
 set site asap7sc7p5t
 set strip_utilization 0.52
-set tile_channel 4.5
 set east_band 3.0
-set edge_margin 4.86
-set profile_column 5.0
+set profile_column 15.0
 set strip_grid 0.432
+
+# Stack the 63.72 um tiles 253 rows apart (channels of 4.59 um) with a halo to the die's edges: 8 x 63.72 + 7 x 4.59 + 2 x 0.54 = 542.97 um tall.
+# The profile SRAM, its halo and a 15 um column set the strip at 49.680 um, wider than its area needs. With the 125.928 um tile the die is 178.632 um wide.
+# With a 5 um column, 1,347 nets had to pass the SRAM of lanes 4 and 5 on 1,570 tracks, and the global route's detours cost 500 ps of setup.
+set tile_channel 4.5
+set edge_margin 0.54
+
+# layers
 set signal_layers M2-M7
 set clock_layers M4-M7
 
@@ -43,12 +49,62 @@ set m6_pitch 5.4
 set m6_offset 0.513
 set m7_width 0.544
 set m7_pitch 10.8
+
+# Space the M8 and M9 straps 10.8 um apart, as on M7. At 21.6 um each regfile, fed by the one M7 pair over it, dropped 3.05%.
 set m8_width 1.6
-set m8_pitch 21.6
+set m8_pitch 10.8
 set m8_offset 5.0
 set m9_width 1.6
-set m9_pitch 21.6
+set m9_pitch 10.8
 set m9_offset 5.0
 
 # placement
 set place_density 0.60
+
+# scan chains by clock
+set scan_domains {clk_core 32 clk_ring 33}
+
+# Walk each chain in east-west bands 4 um tall, so that every hop between flops stays short.
+set scan_band_height 4.0
+set scan_fanout 24
+set scan_buffer BUFx4_ASAP7_75t_R
+
+# Keep the synchronizers' first stages off the chains' ends.
+set scan_no_end {*sync.first_stage*}
+
+# timing views of the tile at each corner
+set tile_libs [dict create slow $tile_build/views/cem_tile_slow.lib fast $tile_build/views/cem_tile_fast.lib]
+
+# Bound the clock tree's skew to 30 ps, the sign-off limit on ASAP7 for a port register's distance from the mean arrival.
+set clock_max_skew 30
+
+# Drive each memory's clock pins, 25 to 50 fF, through a buffer of its own.
+set memory_clock_buffer BUFx6f_ASAP7_75t_R
+
+# Clock the memories about 60 ps ahead of the registers at the slow corner, for the 50 ps of hold that their inputs need.
+# Their read data have their typical clock-to-output at every corner, so a larger lead fails hold on them at the slow one.
+set memory_clock_lead 60
+
+# Delay a tile's clock by buffers while its hold slack in exceeds that out by 20 ps, with at most eight of them.
+set tile_clock_buffer BUFx4_ASAP7_75t_R
+set tile_clock_balance 20
+set tile_clock_delays 8
+
+# root of the scan enable tree
+set scan_root_buffer BUFx12f_ASAP7_75t_R
+
+# Repair setup to the period and keep 15 ps of hold in hand at both corners after the tree, for routing.
+# Keep 10 ps once routed, for the sign-off timer's own extraction and its own choice of the register at the mean arrival.
+set setup_margin 0
+set hold_margin 15
+set routed_hold_margin 10
+
+# Keep a quarter of each routing layer's tracks free in the global route.
+set routing_adjustment 0.25
+
+# The kit has no antenna rules and no diode cell, so these apply only if its technology LEF gets them.
+set antenna_cell ""
+set antenna_margin 30
+
+# fill
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
