@@ -74,3 +74,44 @@ input_ns = [0.0, 1.5]
 [[timing.port]]
 name = ["scan_out*"]
 output_ns = [0.0, 1.5]
+
+# clock-domain crossings of the configuration ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.ring_req", "u_config.ring_ack"]
+reason = "four-phase request and acknowledge between clk_ring and clk_core, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.command_addr", "u_ring.command_write", "u_ring.command_data"]
+to = ["u_config.addr", "u_config.write", "u_config.transfer_data"]
+reason = "command fields held in the ring register while the request is high, captured by the core once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.transfer_data", "u_config.response_aborted"]
+to = ["u_ring.command_data", "u_ring.status"]
+reason = "response held by the core while its acknowledge is high, captured by the ring once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.first_stage_n"]
+reason = "core reset pin, asserted asynchronously and synchronized in clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_ring_reset_sync.first_stage_n"]
+reason = "ring reset pin, asserted asynchronously and synchronized in clk_ring"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.sync_rst_n"]
+reason = "the synchronized core reset enters clk_ring through a two-flop synchronizer, so that the ring refuses updates while the core is in reset"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_tile_*.scan_in"]
+reason = "scan inputs: in functional mode scan_en is 0, so no scan flop takes its scan input"
