@@ -28,12 +28,14 @@ if {$design eq "cem_top"} {
 
 read_db $build/final/$design.odb
 
-# Drop the driving cells from a copy of the constraints, because the model would count the clock driver into every arc.
+# Drop the driving cells and the OCV derates from a copy of the constraints. The model would count the clock driver into
+# every arc, and the level that reads the view applies its own derates, which must not count twice.
 set view_sdc $handoff/$design.$corner.views.sdc
 set input [open $sdc]
 set output [open $view_sdc w]
 foreach line [split [read -nonewline $input] \n] {
-  if {![string match set_driving_cell* [string trim $line]]} { puts $output $line }
+  set command [string trim $line]
+  if {![string match set_driving_cell* $command] && ![string match set_timing_derate* $command]} { puts $output $line }
 }
 close $input
 close $output

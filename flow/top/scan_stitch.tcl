@@ -71,16 +71,12 @@ dict for {clock chain} $scan_domains {
   }
   set order [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
 
-  # Keep a synchronizer's first stage off the chain's end, where a capture would cross into the scan output.
-  set last [llength $order]
-  while {$last > 0} {
-    incr last -1
-    if {![string match $scan_no_end [[lindex $order $last] getName]]} break
-  }
-  if {$last < [llength $order] - 1} {
-    set moved [lindex $order $last]
-    set order [concat [lreplace $order $last $last] [list $moved]]
-  }
+  # End the chain on a flop that the domain's reset clears, so that scan_out is known after reset. No synchronizer stage ends a chain.
+  set pattern [dict get $scan_chain_end $clock]
+  set last [lsearch -glob [lmap inst $order { $inst getName }] $pattern]
+  if {$last < 0} { error "scan: no flop matches $pattern on $clock" }
+  set moved [lindex $order $last]
+  set order [concat [lreplace $order $last $last] [list $moved]]
 
   # Thread SI from scan_in through each flop's QN.
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]

@@ -69,8 +69,8 @@ set scan_band_height 4.0
 set scan_fanout 24
 set scan_buffer BUFx4_ASAP7_75t_R
 
-# Keep the synchronizers' first stages off the chains' ends.
-set scan_no_end {*sync.first_stage*}
+# End each chain on a flop that its domain's reset clears: the core's acknowledge and the ring's output register.
+set scan_chain_end [dict create clk_core {u_config.ring_ack*} clk_ring {u_ring.ring_out*}]
 
 # timing views of the tile at each corner
 set tile_libs [dict create slow $tile_build/views/cem_tile_slow.lib fast $tile_build/views/cem_tile_fast.lib]
