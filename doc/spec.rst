@@ -800,9 +800,9 @@ Stack and die
 
 The eight tiles stack north to south in lane order, 253 rows (68.31 um) apart, which leaves channels
 of 4.59 um between them. With a margin of 0.54 um to the north and south edges the die is
-8 x 63.72 + 7 x 4.59 + 2 x 0.54 = 542.97 um high (planned). The tiles' east edges sit 3 um inside
+8 x 63.72 + 7 x 4.59 + 2 x 0.54 = 542.97 um high (r08). The tiles' east edges sit 3 um inside
 the die's east edge, and that band holds one row of output buffers, one for each top output port.
-The die is 39.744 + 125.496 + 3 um wide, rounded up to whole sites, which is 168.264 um (planned).
+The strip, the 125.496 um tiles with their halo and the 3 um band make the die 178.632 um wide (r08).
 
 West strip
 ~~~~~~~~~~
@@ -817,8 +817,11 @@ the history pointers and the loader. The input registers sit at their lane's row
 
 The top's logic is estimated at 12,000 cells, or 1,920 um2. With the macros' 8,097 um2, a strip
 filled to 52 % would be about 19,260 um2, or about 35.5 um over 542.97 um. The profile memory's width
-of 33.25 um with its 1.08 um halo and a 5 um column of logic beside it set the strip at 39.744 um
-(planned), where it is about 46 % full.
+of 33.25 um with its 1.08 um halo and a 15 um column of logic beside it set the strip at 49.680 um,
+where it is 37.4 % full after placement (r08). With a 5 um column, 1,347 nets had to pass the
+profile memory of lanes 4 and 5 on 1,570 tracks, and the global route's detours cost 500 ps of
+setup, so the column was widened. The strip's utilization is therefore set by routing, not by area,
+and stays below the 52 % starting figure.
 
 Pins
 ~~~~

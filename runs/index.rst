@@ -88,3 +88,13 @@ row, with the report lines behind it, is in the file named in the last column.
      - 
      - 
      - r07_power.rst
+   * - r08
+     - cem_top
+     - routed, GDS merged; sign-off runs and own checks
+     - +127.6 (extracted)
+     - 0
+     - +49.0 SS, +16.0 FF
+     - 0
+     - 0
+     - 1,238.5 (synthesis, top's own cells)
+     - r08_top_route.rst

@@ -69,3 +69,31 @@ because full load grew more than partial load. This is open: the tree should not
 branches, and the top's 5,483 hold buffers (3,575 of them in chains on the symbol input registers'
 D pins, 0.85 mW in every workload) are the next saving. Both ratios are to be measured again on the
 final top with sign-off parasitics.
+
+``make checks`` on the final netlists of both levels after the top was rebuilt on the new tile
+(r08), with the tile's sign-off parasitics (r06) and the top's estimated from placement, gave
+(build/checks/power/power.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Tiles (8)
+     - Top
+     - Design
+     - Ratio
+   * - full load
+     - 194.68 mW
+     - 10.07 mW
+     - 204.75 mW
+     - 
+   * - idle
+     - 19.49 mW
+     - 7.78 mW
+     - 27.27 mW
+     - 13.3%
+   * - partial load
+     - 63.66 mW
+     - 7.77 mW
+     - 71.43 mW
+     - 34.9%

@@ -8,57 +8,63 @@ reference model. One filter tile, `cem_tile`, is hardened once and placed eight 
 level `cem_top`, which holds the input registers, the feeders, eight history register files, four
 profile SRAMs, the profile loader and the configuration ring.
 
-<img src="runs/cem_top_placed.png" alt="Placed top level: memory column and top logic in the west strip, eight tiles stacked north to south" height="420">
+<img src="runs/cem_top_routed.png" alt="Routed top level: memory column and top logic in the west strip, eight tiles stacked north to south" height="420">
 
-The design is not signed off. It has been synthesized and placed at full size at both levels; the
-clock trees, routing, GDS and the full sign-off runs are the next work (see Status).
+Both levels are routed to GDS at full size. The tile is signed off (SIGNOFF PASS, r06). The top is
+not signed off yet: its open items are listed in `signoff/pending` and under Status below.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lane rate | at least 26.5625 GBd | 26.567 GBd (`bench_lane_gbaud`) | r04 |
-| Latency, input register to output register | at most 9 cycles, equal on all lanes | 7 on every lane (`bench_latency_cycles`) | r04 |
-| Tile size | about 27,000 cells | 27,534 cells at MAIN_TAPS = 10 | r01 |
-| Top's own logic | about 12,000 cells | 7,838 cells (15,335 placed, with port buffers) | r03 |
-| Tile starting utilization | 58% | 58.0% at the floorplan, 60.2% placed | r02 |
-| Top strip utilization, macros counted | 52% | 44.9% at the floorplan, 47.1% placed; the SRAM's width sets the strip | r03 |
-| Setup at placement, slow corner, ideal clock | WNS no worse than -47 ps | tile +8.3 ps, top +119.3 ps | r02, r03 |
-| Flops behind clock gates | at least 90% | tile 98.1% in synthesis | r01 |
-| SLVT share of cells | at most 32% | 0% in both levels' synthesis | r01, r03 |
-| Idle and partial-load power | within 15% and 35% of full load | not measured yet | open |
-| Static IR drop | 1.0% tile, 2.0% top | not measured yet | open |
-| Full sign-off at both levels | SIGNOFF PASS | not run yet | open |
+| Lane rate | at least 26.5625 GBd | 26.567 GBd (`bench_lane_gbaud`) | r04, r06 |
+| Latency, input register to output register | at most 9 cycles, equal on all lanes | 7 on every lane | r04, check-latency |
+| Setup, slow corner with 5% OCV | no negative slack | tile +15.2 ps (sign-off); top +127.6 ps (flow, extracted) | r06, r08 |
+| Hold, slow and fast corners | no negative slack | tile +12.6 ps (sign-off); top +16.0 ps at FF (flow, extracted) | r06, r08 |
+| Tile size | about 27,000 cells | 27,565 cells at MAIN_TAPS = 10 | r06 |
+| Top's own logic | about 12,000 cells | 7,839 cells in synthesis | r08 |
+| Tile starting utilization | 58% | 58.0% at the floorplan, 65.0% routed | r02, r06 |
+| Top strip utilization, macros counted | 52% | 37.4% placed; routing past the profile SRAM sets the strip width | r08 |
+| Static IR drop | 1.0% tile, 2.0% top | tile within 1.0%; top see r08 | r06, r08 |
+| Idle power | within 15% of full load | 13.3% (estimated parasitics) | r07 |
+| Partial-load power | within 35% of full load | 34.9% (estimated parasitics) | r07 |
+| Flops behind clock gates | at least 90% | 97.9% over both levels | check-gating |
+| SLVT share of cells | at most 32% | 0% | check-vt |
+| Full sign-off at both levels | SIGNOFF PASS | tile PASS; top open | r06, r08 |
 
-The runs are recorded in [runs/index.rst](runs/index.rst). Setup at the slow corner is SS, 0.63 V,
-100 C, with 5% OCV derates and 28 ps of setup uncertainty.
+The runs are recorded in [runs/index.rst](runs/index.rst), with excerpts of the sign-off reports.
+Figures that rest on the memories' typical-only views are estimates.
 
 ## Status
 
-Closed: the specification, the reference model, the RTL of both levels, the testbench (seven runs,
-all passing at both levels), mutation testing at the top, constraints by mode for both levels, the
-tile's flow through detailed placement with four scan chains, the top's floorplan and placement with
-its own two chains, the equivalence proof of the placed tile against the RTL, and the early
-sign-off of both levels.
+RTL freeze is declared at commit c2d8052 (the last change to `rtl/`): the tile has 27,565 cells
+and 4,211.0 um2 in synthesis, the top's own logic 7,839 cells and 1,238.5 um2 (r08). Later RTL
+changes need a reason from a report, a review or a failing test, recorded with the change.
 
-Open, each listed in `signoff/pending` once a full run shows it: clock trees, routing, GDS and the
-hand-off views; the full sign-off runs; power of the three workloads and their ratios; static IR
-drop; coverage; the project's own scripts for the scan shift simulation, the four-state reset
-simulation and flat timing across the hierarchy.
+Closed: the specification, the reference model, the RTL of both levels, the testbench (seven runs,
+passing at both levels with 100% of lines and 98.9% of branches covered), mutation testing at
+both levels, constraints by mode, both levels routed to GDS, the tile's whole sign-off, and the
+project's own checks: scan shift through every chain, the four-state reset simulation, latency,
+clock gating, Vt mix, utilization and flat timing across the hierarchy.
+
+Open, with their figures in `signoff/pending` and r08: the top's whole sign-off; the power ratios
+on sign-off parasitics; the surviving mutants listed in r04 and r06, which need better tests or a
+written proof that they change no output.
 
 ## Using the repository
 
 You need the machine's `signoff` command (the project's sign-off), the ASAP7 platform under
-`$FLOW_HOME/platforms/asap7`, OpenROAD and KLayout for pictures, and the synthesis, layout,
-simulation and equivalence tools named in [tools/README.rst](tools/README.rst), which also says
-which tool runs each step.
+`$FLOW_HOME/platforms/asap7`, OpenROAD and KLayout for pictures and the GDS merge, and the
+synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
+which also says which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the continuous integration run: lock, design, bench and mutants at both levels, the tile through global placement with its equivalence proof, the placed top, the early sign-off of both levels, and the floorplan check with its self-test |
-| `make tile-place`, `make top-place` | a level through detailed placement |
-| `make tile-views` | the tile's abstract and timing views for the top |
-| `signoff run signoff/cem_tile.toml` | the tile's sign-off; then `signoff/cem_top.toml` |
+| `make ci` | the test command: lock, design, bench, coverage and mutants at both levels; the tile through global placement with its equivalence proof; the placed top; the early sign-off of both levels; the floorplan check and its self-test |
+| `make signoff` | rebuilds both levels to GDS, writes the hand-off views, runs `signoff run` on the tile and then the top, and runs the project's own checks |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make checks`, `make check-selftests` | the project's own checks, and each check run once on a damaged input |
+| `make tile-final`, `make top-final` | one level to GDS |
 
 `.ci/run` calls `make ci`. Stages are redone when their inputs' content changes; `build/` holds
 every result and can be removed at any time.
