@@ -30,7 +30,7 @@ recorded run that covers each finding, and says open where that run has not been
      - After bypass ends or a tap turns on, a word reads stale symbols from gated registers. With m[1] = 63 a stale -3 in place of +3 is 378 off before the shift, and frozen stages 3 to 5 give three unknown words in four-state simulation.
      - high
      - The bypass bit and per-tap flags travel with each word, and gates, isolation and selects use them. Previous-symbol registers are gated by the profile's flags only and enabled ahead of a change. The core reset is ORed into the gate enables.
-     - +test=swaps (bypass exit with every tap on, a swap that turns every tap on in a filtering lane), on RTL. Netlists from random and all-ones starts: open, first full sign-off
+     - +test=swaps (bypass exit with every tap on, a swap that turns every tap on in a filtering lane), on RTL, and on the netlists from random and all-ones starts by gate simulation in the sign-off runs of r06 and r08
    * - R4
      - One load strobe changed fields that are used five cycles apart. A swap from D = 4 and shift 2 to D = 60 and shift 4 read the history with the old D for the first new word and rounded three older words with the new shift.
      - medium
@@ -40,7 +40,7 @@ recorded run that covers each finding, and says open where that run has not been
      - With both resets asserted together from an all-ones start, the ring's request flop clears only after up to 30 ns, while an 8-cycle core reset ends at 9.4 ns, so the core runs a command that was never sent.
      - high
      - The core reset's minimum is 68 core cycles (64.0 ns), set by the history sweep, which covers four ring cycles. The abort rule of S2 covers the case as well.
-     - start of every bench run (both resets at their minimum lengths), +test=resets (both resets together during a transfer). All-ones and random starts: open, first full sign-off
+     - start of every bench run (both resets at their minimum lengths), +test=resets (both resets together in each ring cycle of a transfer). All-ones and random starts: gate simulation in the sign-off runs of r06 and r08
    * - R6
      - A stored D of 0 puts the history read and write on one entry at one edge, where the macro defines no result. D of 1 to 3 and shifts of 6 and 7 can be stored too.
      - medium
@@ -59,21 +59,21 @@ recorded run that covers each finding, and says open where that run has not been
    * - S1
      - The top's IR-drop analysis could leave out the tiles' current, although the tiles hold most of the cells, and so pass a grid whose drop exceeds 2.0 % with the tiles running.
      - medium
-     - None in the design. The sign-off command loads each hardened block's supply pins with that block's own run's power by default, which covers the case. This is to be confirmed on the first full sign-off run.
-     - open, first full sign-off (IR drop)
+     - None in the design. The sign-off command loads each hardened block's supply pins with that block's own run's power. The top's first whole run showed 158.5 mW of macro power, which includes the eight tiles, and its drop check failed at 3.05 % until the grid was fed over 16 M9 pin shapes.
+     - r08 (ir)
    * - S2
      - A ring command pending across a core reset could run after the reset, and a command whose acknowledge the reset cleared could run a second time.
      - high
      - After a core reset the core executes a request only once it has seen the request low. A request found high before that is acknowledged as aborted (STATUS 1) and not executed. An update while the core is in reset is refused (STATUS 2).
-     - +test=resets (an update during a core reset, a core reset 5 ns before an update, core resets 1.5, 25 and 55 ns after an update)
+     - +test=resets (a core reset alone, a ring reset alone and both together starting in each ring cycle of one transfer; an update whose request meets the core's first cycle out of reset; an update during a core reset)
    * - S3
      - A core reset clears the acknowledge after the ring's synchronizer has caught it, and the ring copies a response that the reset has just cleared. With the response status reset to done, the transfer would end with STATUS 0 while the core's state is back at its reset values.
      - medium
      - The core's response status resets to aborted, so such a transfer ends with STATUS 1. The specification states that DATA then holds the written value for a write and is undefined for a read.
-     - +test=resets (core reset 25 ns after the update of a profile write)
+     - +test=resets (core resets starting in ring cycles 1 and 2 of a transfer, which end with STATUS 1)
 
-Power (idle, partial load and full load) and full sign-off at both levels are open, because no run
-has measured them yet.
+Power of the three workloads is measured by the project's power check (r07). The tile's whole
+sign-off passes (r06); the top's is recorded in r08.
 
 The review also worked through these cases and found them sound: the term and sum widths, the
 symbol reach of every tap within the held words, history addresses that never meet for D of 4 to 60,
