@@ -98,3 +98,13 @@ row, with the report lines behind it, is in the file named in the last column.
      - 0
      - 1,238.5 (synthesis, top's own cells)
      - r08_top_route.rst
+   * - r09
+     - cem_top
+     - whole sign-off, SIGNOFF PASS
+     - +133.6
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 2,340.4 (top's own cells)
+     - r09_top_signoff.rst

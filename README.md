@@ -10,8 +10,9 @@ profile SRAMs, the profile loader and the configuration ring.
 
 <img src="runs/cem_top_routed.png" alt="Routed top level: memory column and top logic in the west strip, eight tiles stacked north to south" height="420">
 
-Both levels are routed to GDS at full size. The tile is signed off (SIGNOFF PASS, r06). The top is
-not signed off yet: its open items are listed in `signoff/pending` and under Status below.
+Both levels are routed to GDS at full size, and both are signed off: the sign-off command gave
+SIGNOFF PASS on the tile (r06) and on the top (r09), whose run found the tile's on the same GDS and
+RTL. The project's own checks pass on the final netlists (r08).
 
 ## Targets and results
 
@@ -19,18 +20,18 @@ not signed off yet: its open items are listed in `signoff/pending` and under Sta
 |---|---|---|---|
 | Lane rate | at least 26.5625 GBd | 26.567 GBd (`bench_lane_gbaud`) | r04, r06 |
 | Latency, input register to output register | at most 9 cycles, equal on all lanes | 7 on every lane | r04, check-latency |
-| Setup, slow corner with 5% OCV | no negative slack | tile +15.2 ps (sign-off); top +127.6 ps (flow, extracted) | r06, r08 |
-| Hold, slow and fast corners | no negative slack | tile +12.6 ps (sign-off); top +16.0 ps at FF (flow, extracted) | r06, r08 |
+| Setup, slow corner with 5% OCV | no negative slack | tile +15.2 ps, top +133.6 ps (sign-off) | r06, r09 |
+| Hold, slow and fast corners | no negative slack | tile +12.6 ps, top +16.1 ps (sign-off) | r06, r09 |
 | Tile size | about 27,000 cells | 27,565 cells at MAIN_TAPS = 10 | r06 |
 | Top's own logic | about 12,000 cells | 7,839 cells in synthesis | r08 |
 | Tile starting utilization | 58% | 58.0% at the floorplan, 65.0% routed | r02, r06 |
 | Top strip utilization, macros counted | 52% | 37.4% placed; routing past the profile SRAM sets the strip width | r08 |
-| Static IR drop | 1.0% tile, 2.0% top | tile within 1.0%; top see r08 | r06, r08 |
+| Static IR drop | 1.0% tile, 2.0% top | tile within 1.0%; top 1.69% with the tiles' current | r06, r09 |
 | Idle power | within 15% of full load | 13.3% (estimated parasitics) | r07 |
 | Partial-load power | within 35% of full load | 34.9% (estimated parasitics) | r07 |
 | Flops behind clock gates | at least 90% | 97.9% over both levels | check-gating |
 | SLVT share of cells | at most 32% | 0% | check-vt |
-| Full sign-off at both levels | SIGNOFF PASS | tile PASS; top open | r06, r08 |
+| Full sign-off at both levels | SIGNOFF PASS | tile PASS, top PASS | r06, r09 |
 
 The runs are recorded in [runs/index.rst](runs/index.rst), with excerpts of the sign-off reports.
 Figures that rest on the memories' typical-only views are estimates.
@@ -47,9 +48,11 @@ both levels, constraints by mode, both levels routed to GDS, the tile's whole si
 project's own checks: scan shift through every chain, the four-state reset simulation, latency,
 clock gating, Vt mix, utilization and flat timing across the hierarchy.
 
-Open, with their figures in `signoff/pending` and r08: the top's whole sign-off; the power ratios
-on sign-off parasitics; the surviving mutants listed in r04 and r06, which need better tests or a
-written proof that they change no output.
+Open: the partial-load ratio passes by 0.1 point, and only because the second-level clock gate
+deepened the tile's tree and raised full-load power more than partial-load power (r07); the tree
+should not pad the ungated branches, and the top's hold buffers on the symbol inputs are the next
+saving. The surviving mutants listed in r06 and r09 need better tests or a proof that they change
+no output.
 
 ## Using the repository
 
