@@ -97,3 +97,6 @@ final top with sign-off parasitics.
      - 7.77 mW
      - 71.43 mW
      - 34.9%
+
+The same check after the top's sign-off (r09), with both levels' sign-off parasitics, gave full load
+204.72 mW, idle 27.20 mW (13.3%) and partial load 71.36 mW (34.9%).

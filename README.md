@@ -27,8 +27,8 @@ RTL. The project's own checks pass on the final netlists (r08).
 | Tile starting utilization | 58% | 58.0% at the floorplan, 65.0% routed | r02, r06 |
 | Top strip utilization, macros counted | 52% | 37.4% placed; routing past the profile SRAM sets the strip width | r08 |
 | Static IR drop | 1.0% tile, 2.0% top | tile within 1.0%; top 1.69% with the tiles' current | r06, r09 |
-| Idle power | within 15% of full load | 13.3% (estimated parasitics) | r07 |
-| Partial-load power | within 35% of full load | 34.9% (estimated parasitics) | r07 |
+| Idle power | within 15% of full load | 13.3% (27.20 of 204.72 mW) | r07 |
+| Partial-load power | within 35% of full load | 34.9% (71.36 of 204.72 mW) | r07 |
 | Flops behind clock gates | at least 90% | 97.9% over both levels | check-gating |
 | SLVT share of cells | at most 32% | 0% | check-vt |
 | Full sign-off at both levels | SIGNOFF PASS | tile PASS, top PASS | r06, r09 |
@@ -44,7 +44,7 @@ changes need a reason from a report, a review or a failing test, recorded with t
 
 Closed: the specification, the reference model, the RTL of both levels, the testbench (seven runs,
 passing at both levels with 100% of lines and 98.9% of branches covered), mutation testing at
-both levels, constraints by mode, both levels routed to GDS, the tile's whole sign-off, and the
+both levels, constraints by mode, both levels routed to GDS, the whole sign-off of both levels, and the
 project's own checks: scan shift through every chain, the four-state reset simulation, latency,
 clock gating, Vt mix, utilization and flat timing across the hierarchy.
 
