@@ -17,7 +17,8 @@ begin = mkdir -p $(1)/stamps $(1)/logs $(1)/reports && rm -f $(1)/stamps/$(2).*
 .PHONY: help ci
 help:
 	@echo "tile: tile-synth tile-floorplan tile-global-place tile-place tile-timing tile-cts tile-route tile-final tile-image tile-views tile-equiv tile-early tile-ci"
-	@echo "top:  top-synth top-floorplan top-place top-image top-early top-check top-ci"
+	@echo "top:  top-synth top-floorplan top-place top-cts top-route top-final top-image top-early top-check top-ci"
+	@echo "all:  handoff signoff checks check-selftests"
 	@echo "ci:   the continuous integration run"
 
 # Continuous integration: both levels' function checks, the tile through global placement and the placed top.

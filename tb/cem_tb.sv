@@ -1073,7 +1073,7 @@ module cem_tb;
     $display("[%0t] lanes %b filtering", $realtime, mask);
   endtask
 
-  // run helpers
+  // shared run steps
 
   task automatic run_edges(int count);
     int stop;
