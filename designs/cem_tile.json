@@ -51,7 +51,7 @@
       "+test=ring",
       "+test=resets"
     ],
-    "instance": "dut.u_tile_0"
+    "instance": "dut.u_tile_3"
   },
   "spec": "doc/spec.rst",
   "model": "model/cem_model_pkg.sv",

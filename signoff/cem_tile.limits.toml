@@ -24,3 +24,8 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at the 58% starting utilization, every flop counted as its scan flop, about 2:1.
+[[goal]]
+figure = "die_area_um2"
+max = 8100

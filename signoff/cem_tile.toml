@@ -64,3 +64,9 @@ load_ff = 2
 [[timing.port]]
 name = ["clk_core"]
 driver = "BUFx4_ASAP7_75t_R"
+
+# Power and static drop at full load: the workload's steady window, on a middle lane with both neighbours.
+[power]
+workload = "+test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"

@@ -64,3 +64,9 @@ min = 26.5625
 [[goal]]
 figure = "bench_latency_cycles"
 max = 9
+
+# Outline at the starting utilizations: 58% tiles stacked with 4.6 um channels, and a west strip
+# whose logic and memories at 52% need 33.3 um, so one profile memory with its halos (35.4 um) sets it.
+[[goal]]
+figure = "die_area_um2"
+max = 89300

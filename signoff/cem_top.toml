@@ -30,6 +30,12 @@ lef = "build/cem_tile/views/cem_tile.lef"
 gds = "build/cem_tile/final/cem_tile.gds"
 lib = { slow = "build/cem_tile/views/cem_tile_slow.lib", typical = "build/cem_tile/views/cem_tile_typical.lib", fast = "build/cem_tile/views/cem_tile_fast.lib" }
 
+# Power and static drop at full load: the workload's steady window.
+[power]
+workload = "+test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
