@@ -13,10 +13,10 @@ feeders that bring each lane and its two neighbours to its tile, eight history m
 profile memories with their loader, and a configuration ring. Every port is listed in the
 Dasyure-CEM interface.
 
-The tile's first synthesis (run r01) and first placement (run r02) are the only runs recorded so far,
-and section Floorplan gives their figures. Every other size, delay and power figure below is planned
-and is to be measured by the run named beside it. The memories have typical-only Liberty views, so
-any figure that rests on them is an estimate.
+Both levels are routed to GDS and signed off, the tile in run r06 and the top in run r09. A figure
+that a run measured names that run, which is recorded in the Runs table. Other figures are design
+values or are derived from them. The memories have typical-only Liberty views, so any figure that
+rests on them is an estimate.
 
 Function
 --------
@@ -604,6 +604,39 @@ together, for example at power-up from any state, the ring's request flop is cle
 is still in reset, so the core never sees a request that nobody sent. The abort rule covers this
 case as well.
 
+Reset verification
+~~~~~~~~~~~~~~~~~~
+
+Every bench run checks every code of every lane in every cycle, through each reset. In +test=resets
+each trial is a lane control write whose STATUS and effect on the outputs are judged against the
+rules of section Configuration ring, and trials are numbered as the run prints them. The four-state
+reset check is the project's own (``make check-reset-x``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requirement
+     - Covered by
+     - Not run in full
+   * - each reset alone in mid-traffic
+     - +test=resets with lanes 3 and 4 filtering and 90 to 100 % valid words: a ring reset in trials 0 to 7, a core reset in trials 9 to 16 and 25 to 29. The codes are checked unchanged through a ring reset. Through a core reset they are checked up to the second core edge after the pin falls and are 0 from the third, and the writes and the swap that follow check the cleared lane state and the kept profile memories
+     - Only the first core reset (trial 9) meets lanes that filter with nonzero taps, and the later ones meet lanes in bypass or with zero coefficients. Four mutants of the reset term in a gated register's enable survive (r09), so a value held behind a closed gate across a core reset is not shown to be cleared
+   * - an access in the first cycle after each reset ends
+     - +test=resets. After every core reset, valid words are driven on every lane in every cycle, the words at core edges 1 and 2 after the release must be ignored, and the word at edge 3 must be the first captured. Updates at ring edges 1 and 2 after the core reset rises are refused, at edge 3 STATUS must match the outputs, and at edge 4 the write runs (trials 27 to 29). After every ring reset the next command shifts from ring edge 3, ``ring_out`` is checked 0 before it, and trial 8 updates at edge 3 and must run with STATUS 0
+     - No update is placed at the first ring edge that both rows allow after both resets together. An update at ring edge 3 after the core reset falls is not tried. The reset at the start of each run keeps the inputs idle and probes at core edge 13
+   * - each reset at its stated minimum length
+     - every reset of every bench run and of the four-state check: 68 core cycles and 4 ring cycles (40 ns)
+     - Simulation never loses the first synchronizer edge to metastability, so that margin is not exercised. No run reads a history entry through a nonzero reflection tap within 60 cycles of a core reset's release, so the history sweep, which sets 64 of the 68 cycles, is not observed
+   * - both resets together
+     - the start of every run (inputs idle) and the four-state check, and +test=resets trials 17 to 24 in mid-traffic, which must end with STATUS 0 and, from ring cycle 2 on, with the write seen
+     - Trials 17 to 24 meet only lanes in bypass or with zero coefficients. The ring reset is always released first, as the minimum lengths order them
+   * - a random start state
+     - the sign-off's gate-level runs: all seven runs on the synthesized and the final netlists from three random starts and from all ones, memories included (r06, r09). The four-state check: RTL and final netlists from unknown values, both resets, then ``dac_valid``, ``ring_out`` and ``scan_out`` known in all 400 core cycles after them, with random symbols on every lane (r08)
+     - Gate-level runs have no cell delays. The four-state check keeps the ring and scan idle and does not judge ``dac_code`` (none was unknown in r08)
+   * - a reset in each cycle of a ring-to-core transfer
+     - +test=resets: a ring reset (trials 0 to 7), a core reset (9 to 16) and both (17 to 24), each 1 to 2 ns into one of the 8 ring cycles from the update edge. A core reset alone must give STATUS 1 in ring cycles 0 to 2, 0 or 1 in cycle 3 and 0 from cycle 4. A ring reset, alone or with the core reset, must give STATUS 0. The write must be seen from cycle 2 on, in every cycle with a ring reset alone, and never again after a core reset. In r09 cycles 1 and 2 ended with STATUS 1 and the write run, and cycle 0 with STATUS 1 and no write
+     - Each ring cycle is hit at one point only, so the core's side of the handshake is not swept core cycle by core cycle, and the case where the ring catches the acknowledge just before a core reset clears it is allowed but not forced. Only lane control writes are cut by a reset, never a read, a profile write or a SWAP
+
 Clocks, modes and test
 ----------------------
 
@@ -632,9 +665,9 @@ placement, one set per clock domain, so no lockup latch is needed. No chain ends
 of a synchronizer. In ``shift`` mode ``scan_en`` is high and both clocks run at 100 MHz. In the RTL
 every ``scan_out`` is tied low.
 
-The tile's flops (4,299 in run r01) are cut into four bands of equal count, north to south, one chain
-each, and each band is walked in columns 4 um wide, down one column and up the next. Run r02
-stitched chains of 1,074, 1,075, 1,075 and 1,075 flops. The ASAP7 scan flop (SDFH) has only an
+The tile's flops (4,301 in run r06) are cut into four bands of equal count, north to south, one chain
+each, and each band is walked in columns 4 um wide, down one column and up the next. The final tile's
+chains hold 1,075, 1,075, 1,075 and 1,076 flops (r08). The ASAP7 scan flop (SDFH) has only an
 inverted output, which feeds the next flop's scan input, so every hop inverts. Counted from
 ``scan_in``, the flops at even positions hold the shifted bit true and those at odd positions hold
 it inverted, and patterns must be formed accordingly. A chain of odd length ends on an inverter and
@@ -751,8 +784,9 @@ uncertainty and the budget.
 Floorplan
 ---------
 
-The tile's figures below are measured by the runs named beside them. The top's floorplan follows
-from the tile's measured size and is planned, because no run of the top has been made.
+The top's floorplan is derived from the tile's size. The top was first placed in run r03, then
+routed in r08 and signed off in r09 on the tile signed off in r06. Figures below that a run
+measured name it, and the others are the values from which the floorplan was derived.
 
 Tile
 ~~~~
@@ -768,28 +802,30 @@ whole number of sites and of M4 and M5 tracks, and a margin of 0.54 um surrounds
      - Value
      - Run
    * - cells after synthesis, before scan flops, port buffers and repair
-     - 27,534, of which 4,299 registers, 4,200.3 um2
-     - r01
+     - 27,565, of which 4,301 flops, 4,211.0 um2
+     - r06
    * - die
-     - 125.496 x 63.720 um
-     - r02
+     - 125.928 x 63.720 um
+     - r06
    * - core
-     - 124.416 x 62.640 um (232 rows of 0.27 um)
-     - r02
-   * - placed cells (taps aside)
-     - 29,559, 4,693.7 um2
-     - r02
+     - 124.848 x 62.640 um (232 rows of 0.27 um)
+     - r06
+   * - cell area after routing
+     - 5,079.9 um2
+     - r06
    * - utilization
-     - 60.2 % placed, from 58.0 % at the floorplan
-     - r02
-   * - setup slack, ideal clock
-     - +8.3 ps
-     - r02
+     - 58.0 % at the floorplan, 60.2 % placed (r02), 65.0 % routed
+     - r06
+   * - setup and hold slack at sign-off
+     - +15.2 ps and +12.6 ps
+     - r06
 
-Counting the scan flops makes the tile 63.72 um tall rather than the 61 um first planned. Inputs lie
-on the west edge in symbol order and outputs on the east edge in code order. Inside the tile the 25
-output slices run north to south and the data flow west to east, so each slice reads only a short
-window of the input bus. The coefficient multiples are broadcast north to south.
+Counting the scan flops makes the tile 63.72 um tall rather than the 61 um first planned. The first
+placement (r02) was 125.496 um wide, and the two clock-gating changes of r07 added the area that
+widened the tile by one step of 0.432 um. Inputs lie on the west edge in symbol order and outputs on
+the east edge in code order. Inside the tile the 25 output slices run north to south and the data
+flow west to east, so each slice reads only a short window of the input bus. The coefficient
+multiples are broadcast north to south.
 
 The tile has 360 signal inputs on its west edge (a pitch of about 0.18 um over 63.72 um) and 201
 outputs on its east edge (about 0.32 um), both far wider than the M4 and M6 track pitches of 48 and
@@ -802,7 +838,33 @@ The eight tiles stack north to south in lane order, 253 rows (68.31 um) apart, w
 of 4.59 um between them. With a margin of 0.54 um to the north and south edges the die is
 8 x 63.72 + 7 x 4.59 + 2 x 0.54 = 542.97 um high (r08). The tiles' east edges sit 3 um inside
 the die's east edge, and that band holds one row of output buffers, one for each top output port.
-The strip, the 125.496 um tiles with their halo and the 3 um band make the die 178.632 um wide (r08).
+The strip, the 125.928 um tiles and the 3 um band, rounded up to a whole site, make the die
+178.632 um wide (r08).
+
+Top's own logic
+~~~~~~~~~~~~~~~
+
+The top's own logic is 7,839 cells in synthesis (r08), against the 12,000 first estimated. Placement
+adds port buffers, hold buffers and the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - top's own cells after synthesis, tiles and memories aside
+     - 7,839, of which 3,013 flops and 71 clock gates, 1,238.5 um2
+     - r08
+   * - placed top cells
+     - 18,642, of which 406 clock buffers
+     - r08
+   * - cell area of the top's own cells after routing
+     - 2,340.4 um2
+     - r09
+   * - setup and hold slack at sign-off
+     - +133.6 ps and +16.1 ps
+     - r09
 
 West strip
 ~~~~~~~~~~
@@ -865,7 +927,8 @@ add. The tile's limit is 1.0 % and the top's is 2.0 %, 7 mV and 14 mV of the typ
 
 The tiles hold most of the cells, so the top's analysis must draw their current through its grid.
 The sign-off command loads each hardened block's supply pins with that block's own run's power by
-default, which covers this. It is to be confirmed on the first full sign-off run.
+default, which covers this. The top's sign-off did so, with 160.0 mW of macro power from the tiles'
+own runs and the memories (r09).
 
 Targets
 -------
@@ -880,31 +943,31 @@ Targets
    * - latency
      - at most 9 core cycles, equal on all lanes
      - bench +test=workload, ``FIGURE latency_cycles``
-     - to be measured (7 planned)
+     - 7 on every lane (r04, r09), and on the final netlists (r08)
    * - lane rate
      - at least 26.5625 GBd on the lowest lane
      - bench +test=workload, ``FIGURE lane_gbaud``
-     - to be measured
+     - 26.567 GBd (r04, r09)
    * - SLVT share
      - at most 32 % of cells
      - the project's own count on the final netlist
-     - to be measured (no SLVT cell in the tile's synthesis, r01)
+     - no SLVT cell at either level (r08)
    * - flops behind clock gates
      - at least 90 %
      - the project's own count on the final netlist
-     - to be measured (98.1 % in the tile's synthesis, r01)
+     - 97.9 % of 37,421 flops over both levels (r08)
    * - idle power
      - at most 15 % of full-load standard-cell power
      - power with the activity of +test=idle
-     - to be measured
+     - 13.3 %, 27.20 of 204.72 mW (r07)
    * - partial-load power
      - at most 35 % of full-load standard-cell power
      - power with the activity of +test=partial
-     - to be measured
+     - 34.9 %, 71.36 of 204.72 mW (r07), a margin of 0.1 point
    * - static IR drop
      - 1.0 % tile, 2.0 % top
-     - first full sign-off
-     - to be measured
+     - static analysis in each level's sign-off
+     - tile 0.24 % (r06), top 1.69 % with the tiles' current (r09)
 
 Synthesis uses RVT and LVT cells first and adds SLVT cells only where timing needs them.
 
@@ -944,8 +1007,11 @@ Verification
 The self-checking testbench drives ``cem_top`` and checks every code of every lane in every cycle
 after reset against the reference model. Each tile is tested where it stands, by the top's bench.
 Every run begins with both resets asserted together at their minimum lengths and measures the
-latency on the first word after them (``FIGURE latency_cycles``). No bench run is recorded in the
-Runs table yet.
+latency on the first word after them (``FIGURE latency_cycles``). All seven runs pass at both levels
+(r04, r06, r09). In the top's sign-off (r09) they reach 100 % of the RTL's lines and 98.98 % of its
+branches, and each run also passes on the synthesized and the final netlists from three random
+starts and from all ones. Four mutants survive at each level (r06, r09), and they stay open until a
+better test or a proof covers them.
 
 .. list-table::
    :header-rows: 1
@@ -965,7 +1031,7 @@ Runs table yet.
    * - +test=ring
      - reads of lane control, SWAP and unmapped addresses after reset, a whole profile word written and read back, writes to unmapped addresses, a swap with a read of the same memory right behind it, shifts and updates while busy, shift and update on one edge, and a rewrite of the profile that a lane is using, then its swap
    * - +test=resets
-     - each reset alone in mid-traffic and both together, at the minimum length, from a random start, in each cycle of a ring transfer, with an access in the first cycle after each reset ends, and the refused and aborted outcomes
+     - each reset alone in mid-traffic and both together, at the minimum lengths, in each ring cycle of a transfer, with an access in the first cycle after each reset ends, and the refused and aborted outcomes (see Resets for what each trial covers)
 
 ``lane_gbaud`` is 25 x the lowest lane's valid output words divided by (cycles x period in ns),
 counted from its first to its last valid output in an all-valid run. The bench runs the clock at
