@@ -16,8 +16,8 @@ begin = mkdir -p $(1)/stamps $(1)/logs $(1)/reports && rm -f $(1)/stamps/$(2).*
 
 .PHONY: help ci
 help:
-	@echo "tile: tile-synth tile-floorplan tile-global-place tile-place tile-timing tile-cts tile-route tile-final tile-image tile-views tile-equiv tile-early tile-ci"
-	@echo "top:  top-synth top-floorplan top-place top-cts top-route top-final top-image top-early top-check top-ci"
+	@echo "tile: tile-synth tile-floorplan tile-global-place tile-place tile-timing tile-cts tile-route tile-eco tile-final tile-image tile-views tile-equiv tile-early tile-ci"
+	@echo "top:  top-synth top-floorplan top-place top-cts top-route top-eco top-final top-image top-early top-check top-ci"
 	@echo "all:  handoff signoff checks check-selftests"
 	@echo "ci:   the continuous integration run"
 
@@ -43,7 +43,8 @@ TILE_PLACE_KEY := $(call key,$(TILE_LAYOUT_COMMON) flow/tile/place.tcl,$(TILE_GL
 TILE_TIMING_KEY := $(call key,$(TILE_LAYOUT_COMMON) flow/tile/timing.tcl,$(TILE_PLACE_KEY))
 TILE_CTS_KEY := $(call key,$(TILE_CORNERS_COMMON) flow/tile/cts.tcl,$(TILE_PLACE_KEY))
 TILE_ROUTE_KEY := $(call key,$(TILE_CORNERS_COMMON) flow/tile/route.tcl,$(TILE_CTS_KEY))
-TILE_FINAL_KEY := $(call key,$(TILE_CORNERS_COMMON) flow/tile/final.tcl flow/common/merge_gds.py,$(TILE_ROUTE_KEY))
+TILE_ECO_KEY := $(call key,$(TILE_CORNERS_COMMON) flow/tile/eco.tcl flow/common/eco.tcl,$(TILE_ROUTE_KEY))
+TILE_FINAL_KEY := $(call key,$(TILE_CORNERS_COMMON) flow/tile/final.tcl flow/common/merge_gds.py,$(TILE_ECO_KEY))
 TILE_IMAGE_KEY := $(call key,flow/common/image.tcl,$(TILE_FINAL_KEY))
 
 TILE_SYNTH := $(TILE_BUILD)/stamps/synth.$(TILE_SYNTH_KEY)
@@ -53,6 +54,7 @@ TILE_PLACE := $(TILE_BUILD)/stamps/placed.$(TILE_PLACE_KEY)
 TILE_TIMING := $(TILE_BUILD)/stamps/timing.$(TILE_TIMING_KEY)
 TILE_CTS := $(TILE_BUILD)/stamps/cts.$(TILE_CTS_KEY)
 TILE_ROUTE := $(TILE_BUILD)/stamps/route.$(TILE_ROUTE_KEY)
+TILE_ECO := $(TILE_BUILD)/stamps/eco.$(TILE_ECO_KEY)
 TILE_FINAL := $(TILE_BUILD)/stamps/final.$(TILE_FINAL_KEY)
 TILE_IMAGE := $(TILE_BUILD)/stamps/image.$(TILE_IMAGE_KEY)
 
@@ -62,7 +64,7 @@ TILE_VIEWS_AFTER := $(TILE_FINAL)
 TILE_VIEWS_KEY := $(call key,$(TILE_SDC) flow/tile/settings.tcl flow/common/design.tcl flow/common/checks.tcl flow/tile/views.tcl,$(TILE_VIEWS_SOURCE) $(notdir $(TILE_VIEWS_AFTER)))
 TILE_VIEWS := $(TILE_BUILD)/stamps/views.$(TILE_VIEWS_KEY)
 
-.PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-timing tile-cts tile-route tile-final tile-image tile-views tile-ci
+.PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-timing tile-cts tile-route tile-eco tile-final tile-image tile-views tile-ci
 tile-synth: $(TILE_SYNTH)
 tile-floorplan: $(TILE_FLOORPLAN)
 tile-global-place: $(TILE_GLOBAL_PLACE)
@@ -70,6 +72,7 @@ tile-place: $(TILE_PLACE)
 tile-timing: $(TILE_TIMING)
 tile-cts: $(TILE_CTS)
 tile-route: $(TILE_ROUTE)
+tile-eco: $(TILE_ECO)
 tile-final: $(TILE_FINAL)
 tile-image: $(TILE_IMAGE)
 tile-views: $(TILE_VIEWS)
@@ -115,8 +118,14 @@ $(TILE_ROUTE): | $(TILE_CTS)
 	BUILD=$(TILE_BUILD) $(call layout,flow/tile/route.tcl) 2>&1 | tee $(TILE_BUILD)/logs/route.log
 	touch $@
 
+# ECO on extracted wires: repair what misses the margins and route the change, or keep the routed design.
+$(TILE_ECO): | $(TILE_ROUTE)
+	$(call begin,$(TILE_BUILD),eco)
+	BUILD=$(TILE_BUILD) $(call layout,flow/tile/eco.tcl) 2>&1 | tee $(TILE_BUILD)/logs/eco.log
+	touch $@
+
 # Fill, the final database, DEF and netlist, then the GDS merged with the kit's cells by KLayout.
-$(TILE_FINAL): | $(TILE_ROUTE)
+$(TILE_FINAL): | $(TILE_ECO)
 	$(call begin,$(TILE_BUILD),final)
 	BUILD=$(TILE_BUILD) $(call layout,flow/tile/final.tcl) 2>&1 | tee $(TILE_BUILD)/logs/final.log
 	GDS_DEF=$(TILE_BUILD)/final/$(TILE).def GDS_OUT=$(TILE_BUILD)/final/$(TILE).gds \
@@ -194,7 +203,8 @@ TOP_FLOORPLAN_KEY := $(call key,$(TOP_LAYOUT_COMMON) flow/top/floorplan.tcl flow
 TOP_PLACE_KEY := $(call key,$(TOP_LAYOUT_COMMON) flow/top/place.tcl flow/top/scan_stitch.tcl,$(TOP_FLOORPLAN_KEY))
 TOP_CTS_KEY := $(call key,$(TOP_CORNERS_COMMON) flow/top/cts.tcl flow/top/tile_clocks.tcl,$(TOP_PLACE_KEY))
 TOP_ROUTE_KEY := $(call key,$(TOP_CORNERS_COMMON) flow/top/route.tcl flow/top/tile_clocks.tcl,$(TOP_CTS_KEY))
-TOP_FINAL_KEY := $(call key,$(TOP_CORNERS_COMMON) flow/top/final.tcl flow/top/merge_gds.py,$(TOP_ROUTE_KEY))
+TOP_ECO_KEY := $(call key,$(TOP_CORNERS_COMMON) flow/top/eco.tcl flow/common/eco.tcl,$(TOP_ROUTE_KEY))
+TOP_FINAL_KEY := $(call key,$(TOP_CORNERS_COMMON) flow/top/final.tcl flow/top/merge_gds.py,$(TOP_ECO_KEY))
 TOP_IMAGE_KEY := $(call key,flow/top/picture.tcl,$(TOP_FINAL_KEY))
 
 TOP_SYNTH := $(TOP_BUILD)/stamps/synth.$(TOP_SYNTH_KEY)
@@ -202,15 +212,17 @@ TOP_FLOORPLAN := $(TOP_BUILD)/stamps/floorplan.$(TOP_FLOORPLAN_KEY)
 TOP_PLACE := $(TOP_BUILD)/stamps/placed.$(TOP_PLACE_KEY)
 TOP_CTS := $(TOP_BUILD)/stamps/cts.$(TOP_CTS_KEY)
 TOP_ROUTE := $(TOP_BUILD)/stamps/route.$(TOP_ROUTE_KEY)
+TOP_ECO := $(TOP_BUILD)/stamps/eco.$(TOP_ECO_KEY)
 TOP_FINAL := $(TOP_BUILD)/stamps/final.$(TOP_FINAL_KEY)
 TOP_IMAGE := $(TOP_BUILD)/stamps/image.$(TOP_IMAGE_KEY)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-image top-early top-check top-ci
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-image top-early top-check top-ci
 top-synth: $(TOP_SYNTH)
 top-floorplan: $(TOP_FLOORPLAN)
 top-place: $(TOP_PLACE)
 top-cts: $(TOP_CTS)
 top-route: $(TOP_ROUTE)
+top-eco: $(TOP_ECO)
 top-final: $(TOP_FINAL)
 top-image: $(TOP_IMAGE)
 
@@ -246,8 +258,14 @@ $(TOP_ROUTE): | $(TOP_CTS)
 	BUILD=$(TOP_BUILD) TILE_BUILD=$(TILE_BUILD) $(call layout,flow/top/route.tcl) 2>&1 | tee $(TOP_BUILD)/logs/route.log
 	touch $@
 
+# ECO on extracted wires, with the tiles' clocks and the memories' clock buffers kept as routing left them.
+$(TOP_ECO): | $(TOP_ROUTE)
+	$(call begin,$(TOP_BUILD),eco)
+	BUILD=$(TOP_BUILD) TILE_BUILD=$(TILE_BUILD) $(call layout,flow/top/eco.tcl) 2>&1 | tee $(TOP_BUILD)/logs/eco.log
+	touch $@
+
 # Fill, the final database, DEF and netlist, then the GDS merged with the tile's layout and the kit's cells by KLayout.
-$(TOP_FINAL): | $(TOP_ROUTE)
+$(TOP_FINAL): | $(TOP_ECO)
 	$(call begin,$(TOP_BUILD),final)
 	BUILD=$(TOP_BUILD) TILE_BUILD=$(TILE_BUILD) $(call layout,flow/top/final.tcl) 2>&1 | tee $(TOP_BUILD)/logs/final.log
 	GDS_DEF=$(TOP_BUILD)/final/$(TOP).def GDS_OUT=$(TOP_BUILD)/final/$(TOP).gds \

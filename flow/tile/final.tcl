@@ -6,7 +6,7 @@ source flow/common/checks.tcl
 source flow/common/summary.tcl
 puts "final: $design in $build"
 
-read_db $build/route.odb
+read_db $build/eco.odb
 source flow/common/design.tcl
 
 # Build the timing graph ahead of the constraints, for the fast corner's warning as in routing.

@@ -59,3 +59,9 @@ set antenna_margin 30
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# ECO
+# Repair on extracted wires what misses setup or keeps under 10 ps of hold. Flat timing at the top reads a tile's hold a few ps
+# worse than the tile alone does, and the sign-off extraction differs a little from the flow's.
+set eco_setup_margin 0
+set eco_hold_margin 10

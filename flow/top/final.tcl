@@ -14,7 +14,7 @@ foreach corner {slow fast} {
   read_liberty -corner $corner [dict get $tile_libs $corner]
 }
 
-read_db $build/route.odb
+read_db $build/eco.odb
 source flow/common/design.tcl
 
 # Build the timing graph ahead of the constraints, because the tied neighbour inputs of tiles 0 and 7 warn at the first update.

@@ -108,3 +108,8 @@ set antenna_margin 30
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# ECO
+# Repair on extracted wires what misses setup or keeps under the routed hold margin.
+set eco_setup_margin 0
+set eco_hold_margin $routed_hold_margin
