@@ -9,3 +9,6 @@ set_dont_use {DFFHQx4_ASAP7_75t_* DFFL*_ASAP7_75t_* DFFASR*_ASAP7_75t_* DHL*_ASA
 
 # Bar the weakest sizes, as synthesis does.
 set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}
+
+# Let hold repair alone take the kit's delay cells, which the bar above leaves out, since one does the work of two or three small buffers.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

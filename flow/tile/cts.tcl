@@ -33,7 +33,9 @@ write_summary cts_tree $reports
 # repair setup, then hold at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
 detailed_placement
 improve_placement
 check_placement -verbose

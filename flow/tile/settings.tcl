@@ -43,8 +43,10 @@ set scan_no_end {*sync*}
 # Spread the cells to 66%, some points above the start, to leave room for repair and the clock tree.
 set place_density 0.66
 
-# Bound the clock tree's skew to 30 ps, the sign-off limit on ASAP7 for a port register's distance from the mean arrival.
-set clock_max_skew 30
+# Bound the clock tree's skew to 70 ps. The builder keeps 45 ps of it back for routing, so a bound of 30 ps left it no room, and it
+# padded every branch to the gated depth in RVT buffers (526 buffers, 308 to 320 ps). With room it builds an LVT tree of 318 buffers,
+# 235 to 255 ps and 19.7 ps of skew, which keeps the port registers well inside sign-off's 30 ps of the mean.
+set clock_max_skew 70
 
 # Repair setup to the period and keep 15 ps of hold in hand at both corners, for extraction and for flat timing at the top.
 set setup_margin 0

@@ -158,6 +158,38 @@ set ::clock_tree_built 1
 read_constraints $sdc
 estimate_parasitics -placement
 
+# Clock each lane's input port registers from higher up the tree, so that they arrive input_register_lead ahead of the registers'
+# mean, from which the port budgets count. Behind a leaf of the tree they arrived up to 55 ps after it, and the ports' zero hold
+# budget then took chains of hold buffers on every symbol bit.
+set input_gates [lsort -dictionary [lmap inst [$block getInsts] { expr {[string match {u_input_regs.gen_lane*.u_word_gate.u_icg} [$inst getName]] ? $inst : [continue]} }]]
+if {[llength $input_gates] != $lanes} { error "clock tree: [llength $input_gates] input register gates for $lanes lanes" }
+foreach gate $input_gates {
+  regexp {gen_lane\D*([0-9]+)} [$gate getName] -> lane
+  set register [get_pins [regsub {u_word_gate\.u_icg$} [$gate getName] {word_valid$_SDFF_PP0_}]/CLK]
+  set clock_pin [$gate findITerm CLK]
+  set net [$clock_pin getNet]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
+  set tap [insert_buffer -buffer_cell $memory_clock_buffer -load_pins [get_pins [$gate getName]/CLK] -location $location \
+    -buffer_name clkbuf_input_$lane -net_name clknet_input_$lane]
+  set tap [$block findInst [get_full_name $tap]]
+  set target [expr {$register_arrival - $input_register_lead}]
+  set choices {}
+  while {1} {
+    tap_tree $tap $net
+    set arrival [get_property $register arrival_max_rise]
+    lappend choices [list [expr {abs($arrival - $target)}] $net $arrival]
+    set upstream [$net getFirstOutput]
+    if {$arrival <= $target || $upstream eq "NULL"} break
+    set net [[[$upstream getInst] findITerm A] getNet]
+  }
+  lassign [lindex [lsort -real -index 0 $choices] 0] miss net arrival
+  tap_tree $tap $net
+  puts [format "clock tree: input registers of lane %d on %s, %.1f ps ahead of the registers" $lane [$net getName] [expr {$register_arrival - $arrival}]]
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Delay the tiles' clocks until their hold slack in and out are about even.
 source flow/top/tile_clocks.tcl
 balance_tile_clocks {estimate_parasitics -placement}
@@ -179,7 +211,9 @@ estimate_parasitics -placement
 # repair setup, then hold at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

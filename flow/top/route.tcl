@@ -64,7 +64,9 @@ puts [format "routing: worst hold slack %.1f ps slow, %.1f ps fast, before the h
 global_route -start_incremental
 source flow/top/tile_clocks.tcl
 balance_tile_clocks {}
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $routed_hold_margin
+set_dont_use $hold_delay_cells
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
