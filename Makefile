@@ -202,7 +202,7 @@ TOP_SYNTH_KEY := $(call key,$(TOP_RTL) $(TOP_SDC) $(MEMORY_LIBS) tools/synth.tcl
 TOP_FLOORPLAN_KEY := $(call key,$(TOP_LAYOUT_COMMON) flow/top/floorplan.tcl flow/top/macros.tcl flow/top/pins.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl,$(TOP_SYNTH_KEY))
 TOP_PLACE_KEY := $(call key,$(TOP_LAYOUT_COMMON) flow/top/place.tcl flow/top/scan_stitch.tcl,$(TOP_FLOORPLAN_KEY))
 TOP_CTS_KEY := $(call key,$(TOP_CORNERS_COMMON) flow/top/cts.tcl flow/top/tile_clocks.tcl,$(TOP_PLACE_KEY))
-TOP_ROUTE_KEY := $(call key,$(TOP_CORNERS_COMMON) flow/top/route.tcl flow/top/tile_clocks.tcl,$(TOP_CTS_KEY))
+TOP_ROUTE_KEY := $(call key,$(TOP_CORNERS_COMMON) flow/top/global_route.tcl flow/top/route.tcl flow/top/tile_clocks.tcl,$(TOP_CTS_KEY))
 TOP_ECO_KEY := $(call key,$(TOP_CORNERS_COMMON) flow/top/eco.tcl flow/common/eco.tcl,$(TOP_ROUTE_KEY))
 TOP_FINAL_KEY := $(call key,$(TOP_CORNERS_COMMON) flow/top/final.tcl flow/top/merge_gds.py,$(TOP_ECO_KEY))
 TOP_IMAGE_KEY := $(call key,flow/top/picture.tcl,$(TOP_FINAL_KEY))
@@ -263,6 +263,11 @@ $(TOP_ECO): | $(TOP_ROUTE)
 	$(call begin,$(TOP_BUILD),eco)
 	BUILD=$(TOP_BUILD) TILE_BUILD=$(TILE_BUILD) $(call layout,flow/top/eco.tcl) 2>&1 | tee $(TOP_BUILD)/logs/eco.log
 	touch $@
+
+# Global route and setup repair alone, to judge a floorplan before detailed routing: make top-global-route.
+.PHONY: top-global-route
+top-global-route: | $(TOP_CTS)
+	BUILD=$(TOP_BUILD) TILE_BUILD=$(TILE_BUILD) $(call layout,flow/top/global_route.tcl) 2>&1 | tee $(TOP_BUILD)/logs/global_route.log
 
 # Fill, the final database, DEF and netlist, then the GDS merged with the tile's layout and the kit's cells by KLayout.
 $(TOP_FINAL): | $(TOP_ECO)
