@@ -78,9 +78,9 @@ proc next_on_chain {net {depth 0}} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[[$iterm getMTerm] getName] eq "SI" || [string match scan_end_* [$inst getName]]} { return [list $iterm 0] }
-    if {$depth < 32 && [regexp {^(BUF|INV|HB)} $master kind]} {
+    if {$depth < 32 && [regexp {^(BUF|INV|CKINV|HB)} $master kind]} {
       set found [next_on_chain [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
-      if {[llength $found]} { return [list [lindex $found 0] [expr {[lindex $found 1] + ($kind eq "INV")}]] }
+      if {[llength $found]} { return [list [lindex $found 0] [expr {[lindex $found 1] + [string match *INV $kind]}]] }
     }
   }
   return {}

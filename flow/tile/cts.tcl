@@ -4,6 +4,7 @@ source flow/tile/settings.tcl
 source flow/common/corners.tcl
 source flow/common/checks.tcl
 source flow/common/summary.tcl
+source flow/common/clock_taps.tcl
 puts "clock tree: $design in $build"
 
 read_db $build/placed.odb
@@ -23,6 +24,20 @@ clock_tree_synthesis -max_skew $clock_max_skew
 set reports $build/reports
 file mkdir $reports
 report_clock_latency -digits 1
+
+# Feed the gates of the registers that take input ports from higher up the tree, so that those registers arrive input_register_lead
+# ahead of the registers' mean, from which the port budgets count. Behind their gates they arrived about 22 ps after it, and the
+# ports' zero hold budget took a chain of ten hold cells on each neighbour input bit.
+estimate_parasitics -placement
+set register_arrival [mean_register_arrival clk_core]
+set block [ord::get_db_block]
+foreach name $port_register_gates {
+  set gate [$block findInst $name.u_icg]
+  if {$gate eq "NULL"} { error "clock tree: no clock gate $name" }
+  lassign [lead_gate $gate [expr {$register_arrival - $input_register_lead}] $port_tap_buffer [string map {. _} $name]] net arrival
+  puts [format "clock tree: registers behind %s on %s, %.1f ps ahead of the registers" $name [$net getName] [expr {$register_arrival - $arrival}]]
+}
+detailed_placement
 
 # Read the constraints again, so that the port budgets count from the tree's mean arrival.
 set ::clock_tree_built 1

@@ -48,6 +48,11 @@ set place_density 0.66
 # 235 to 255 ps and 19.7 ps of skew, which keeps the port registers well inside sign-off's 30 ps of the mean.
 set clock_max_skew 70
 
+# Clock the registers that take input ports 10 ps ahead of the registers' mean, within sign-off's 30 ps window of it.
+set port_register_gates {u_input.u_own_gate u_input.u_lo_gate u_input.u_hi_gate u_input.u_history_gate u_coefficients.u_coef_gate u_control.u_next_gate}
+set input_register_lead 10
+set port_tap_buffer BUFx6f_ASAP7_75t_L
+
 # Repair setup to the period and keep 15 ps of hold in hand at both corners, for extraction and for flat timing at the top.
 set setup_margin 0
 set hold_margin 15

@@ -4,6 +4,7 @@ source flow/top/settings.tcl
 source flow/common/corners.tcl
 source flow/common/checks.tcl
 source flow/common/summary.tcl
+source flow/common/clock_taps.tcl
 puts "clock tree: $design in $build"
 
 # Read the macros' views at both corners. The memories have a typical view alone, which serves both.
@@ -77,27 +78,8 @@ if {![llength $leaves]} { error "clock tree: no ungated leaf of clk_core to hang
 
 # Find the mean arrival of clk_core at the top's registers.
 estimate_parasitics -placement
-set arrivals {}
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~SDFH*" *] -filter "direction==input"] {
-  if {![get_property $pin is_clock] || "clk_core" ni [lmap clock [get_property $pin clocks] { get_name $clock }]} continue
-  lappend arrivals [get_property $pin arrival_max_rise]
-}
-set register_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-puts [format "clock tree: clk_core reaches %d registers at %.1f ps on average" [llength $arrivals] $register_arrival]
-
-# Connect a memory's tap buffer to a net of the tree and stand it beside that net's driver, so that the branches
-# already balanced below the net see one short stub.
-proc tap_tree {buffer net} {
-  set input [$buffer findITerm A]
-  $input disconnect
-  $input connect $net
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL"} {
-    lassign [[$driver getInst] getLocation] x y
-    $buffer setLocation $x $y
-  }
-  estimate_parasitics -placement
-}
+set register_arrival [mean_register_arrival clk_core]
+puts [format "clock tree: clk_core reaches the registers at %.1f ps on average" $register_arrival]
 
 # Hang each memory on the register tree above the leaf buffer nearest to it: a buffer at the memory drives its clock pins, and a tap
 # buffer on the tree drives the way to it. Climb the tree from that leaf and take the level that clocks the memory nearest to
@@ -165,26 +147,7 @@ set input_gates [lsort -dictionary [lmap inst [$block getInsts] { expr {[string 
 if {[llength $input_gates] != $lanes} { error "clock tree: [llength $input_gates] input register gates for $lanes lanes" }
 foreach gate $input_gates {
   regexp {gen_lane\D*([0-9]+)} [$gate getName] -> lane
-  set register [get_pins [regsub {u_word_gate\.u_icg$} [$gate getName] {word_valid$_SDFF_PP0_}]/CLK]
-  set clock_pin [$gate findITerm CLK]
-  set net [$clock_pin getNet]
-  lassign [$clock_pin getAvgXY] found pin_x pin_y
-  set location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
-  set tap [insert_buffer -buffer_cell $memory_clock_buffer -load_pins [get_pins [$gate getName]/CLK] -location $location \
-    -buffer_name clkbuf_input_$lane -net_name clknet_input_$lane]
-  set tap [$block findInst [get_full_name $tap]]
-  set target [expr {$register_arrival - $input_register_lead}]
-  set choices {}
-  while {1} {
-    tap_tree $tap $net
-    set arrival [get_property $register arrival_max_rise]
-    lappend choices [list [expr {abs($arrival - $target)}] $net $arrival]
-    set upstream [$net getFirstOutput]
-    if {$arrival <= $target || $upstream eq "NULL"} break
-    set net [[[$upstream getInst] findITerm A] getNet]
-  }
-  lassign [lindex [lsort -real -index 0 $choices] 0] miss net arrival
-  tap_tree $tap $net
+  lassign [lead_gate $gate [expr {$register_arrival - $input_register_lead}] $memory_clock_buffer input_$lane] net arrival
   puts [format "clock tree: input registers of lane %d on %s, %.1f ps ahead of the registers" $lane [$net getName] [expr {$register_arrival - $arrival}]]
 }
 detailed_placement
