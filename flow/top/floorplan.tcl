@@ -86,6 +86,73 @@ source flow/top/pins.tcl
 source flow/common/scan_swap.tcl
 global_connect
 
+# Return the cells whose names match a pattern, and their area in um2.
+proc fence_members {pattern} {
+  global block dbu
+  set members {}
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![regexp $pattern [$inst getName]]} continue
+    lappend members $inst
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  return [list $members $area]
+}
+
+# Fence cells in a box given in microns, snapped out to the rows and sites. Other cells may enter it, so that repair and clock
+# buffers can stand beside the fenced ones.
+proc fence {name members x0 y0 x1 y1} {
+  global block dbu row_height site_width
+  set x0 [expr {round(floor($x0 / $site_width + 1e-6) * $site_width * $dbu)}]
+  set x1 [expr {round(ceil($x1 / $site_width - 1e-6) * $site_width * $dbu)}]
+  set y0 [expr {round(floor($y0 / $row_height + 1e-6) * $row_height * $dbu)}]
+  set y1 [expr {round(ceil($y1 / $row_height - 1e-6) * $row_height * $dbu)}]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  foreach inst $members { $region addInst $inst }
+  puts [format "floorplan: fence %s, %d cells in (%.3f, %.3f) to (%.3f, %.3f)" $name [llength $members] \
+    [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
+}
+
+# Fence the config block east of the regfiles, centred between the inner profile SRAMs.
+set profiles [instances_of fakeram7_64x256]
+set regfile_east [tcl::mathfunc::max {*}[lmap inst [instances_of fakeregfile_64x64] { [$inst getBBox] xMax }]]
+set cells_west [expr {double($regfile_east) / $dbu + $halo_x}]
+set cells_east [expr {$tile_x - $halo_x}]
+set inner [expr {[llength $profiles] / 2}]
+set config_y [expr {double([[[lindex $profiles [expr {$inner - 1}]] getBBox] yMin] + [[[lindex $profiles $inner] getBBox] yMax]) / 2 / $dbu}]
+if {[llength $config_fence]} {
+  lassign [fence_members "^([join $config_fence |])\\."] members area
+  set height [expr {$area / $fence_utilization / ($cells_east - $cells_west)}]
+  fence config $members $cells_west [expr {$config_y - $height / 2}] $cells_east [expr {$config_y + $height / 2}]
+}
+
+# Fence each loader slice at the end of its SRAM toward the config block: in the column beside the SRAM where that holds rows,
+# or else across the strip beyond the SRAM's halo, where its read data leave the SRAM.
+set pair -1
+foreach inst $profiles {
+  incr pair
+  if {$pair ni $fenced_loaders} continue
+  lassign [fence_members [format {^u_loader\.gen_pair\\?\[%d\\?\]\.} $pair]] members area
+  set box [$inst getBBox]
+  set memory_east [expr {double([$box xMax]) / $dbu + $halo_x}]
+  set south [expr {$config_y < double([$box yMin]) / $dbu}]
+  set column [expr {floor(($cells_east - $memory_east) / $site_width + 1e-6) * $site_width}]
+  if {$column > 0} {
+    set length [expr {$area / $fence_utilization / $column}]
+    set end [expr {double($south ? [$box yMin] : [$box yMax]) / $dbu}]
+    set reach [expr {$south ? $end + $length : $end - $length}]
+    fence loader_$pair $members $memory_east [expr {min($end, $reach)}] $cells_east [expr {max($end, $reach)}]
+  } else {
+    set length [expr {$area / $fence_utilization / $cells_east}]
+    set end [expr {double($south ? [$box yMin] : [$box yMax]) / $dbu + ($south ? -$halo_y : $halo_y)}]
+    set reach [expr {$south ? $end - $length : $end + $length}]
+    fence loader_$pair $members 0 [expr {min($end, $reach)}] $cells_east [expr {max($end, $reach)}]
+  }
+}
+
 # Time the design once before the checks. The tied neighbour inputs of tiles 0 and 7 warn at the first update (STA-3793),
 # which is expected and no gap in the constraints.
 report_worst_slack -max

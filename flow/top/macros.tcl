@@ -29,8 +29,8 @@ proc tile_edge {lane side} {
   return [expr {double([$box $side]) / $dbu}]
 }
 
-# Put each pair's memories against the west edge, mirrored so that their pins face east: the even lane's regfile level with the top of its tile,
-# the odd lane's level with the bottom of its tile, and the pair's profile SRAM centred on the channel between them.
+# Put each pair's memories against the west edge with their pins facing east: the even lane's regfile level with the top of its tile,
+# the odd lane's level with the bottom of its tile, and the pair's profile SRAM centred on the channel between them, turned as the settings say.
 foreach inst [instances_of fakeregfile_64x64] {
   regexp {^u_[a-z]+_([0-9]+)} [$inst getName] -> lane
   set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
@@ -41,7 +41,7 @@ foreach inst [instances_of fakeram7_64x256] {
   regexp {^u_[a-z]+_([0-9]+)} [$inst getName] -> pair
   set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
   set middle [expr {([tile_edge [expr {2 * $pair}] yMin] + [tile_edge [expr {2 * $pair + 1}] yMax]) / 2}]
-  place_macro -macro_name [$inst getName] -location [list 0 [expr {$middle - $height / 2}]] -orientation MY
+  place_macro -macro_name [$inst getName] -location [list 0 [expr {$middle - $height / 2}]] -orientation [lindex $profile_orientations $pair]
 }
 
 # Report where each landed.
@@ -68,4 +68,22 @@ foreach row [$block getRows] {
   odb::dbRow_destroy $row
   if {$west_sites > 0} { odb::dbRow_create $block ${name}_west $row_site $x $y $orient HORIZONTAL $west_sites $step }
   if {$east_sites > 0} { odb::dbRow_create $block ${name}_east $row_site $east_x $y $orient HORIZONTAL $east_sites $step }
+}
+
+# Take out the rows beside each profile SRAM where the column east of its halo is narrower than narrowest_column. Such a column
+# holds a few cells cut off from the supply grid, and its tracks are needed for the nets that pass the SRAM.
+foreach inst [instances_of fakeram7_64x256] {
+  set box [$inst getBBox]
+  set column [expr {$tile_x - double([$box xMax]) / $dbu - $halo_x}]
+  if {$column >= $narrowest_column} continue
+  set low [expr {[$box yMin] - round($halo_y * $dbu)}]
+  set high [expr {[$box yMax] + round($halo_y * $dbu)}]
+  set removed 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] >= $column_west || [$row_box yMax] <= $low || [$row_box yMin] >= $high} continue
+    odb::dbRow_destroy $row
+    incr removed
+  }
+  puts [format "macros: %d rows taken out beside %s, whose column is %.3f um" $removed [$inst getName] $column]
 }

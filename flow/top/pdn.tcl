@@ -15,6 +15,14 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_width -pitch $m7_pitch -offset $m7_offset
+
+# Centre one more M7 pair on the regfiles where that pitch puts none over them, because their own grid reaches the top's on M7 alone.
+set regfile_width [expr {double([[[ord::get_db] findMaster fakeregfile_64x64] getWidth]) / $dbu}]
+if {$m7_offset + 3 * $m7_width > $regfile_width} {
+  add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_width -pitch $m7_pitch \
+    -offset [expr {($regfile_width - 3 * $m7_width) / 2}] -number_of_straps 1
+}
+
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_width -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_width -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid top -layers {M1 M2}
@@ -32,12 +40,16 @@ define_pdn_grid -name tiles -macro -cells $tile_master -voltage_domains CORE -ha
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 # Cross each memory's M4 supply pins with M5 straps, and climb to M7 through M6 straps of its own.
-define_pdn_grid -name memories -macro -cells $memory_masters -voltage_domains CORE -halo $grid_halo
-add_pdn_stripe -grid memories -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 0.5
-add_pdn_stripe -grid memories -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
-add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M6}
-add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch 0.078
+# Space the M5 pairs over the profile SRAMs twice as far apart, which frees 64 M5 tracks over each for the nets that pass it.
+# A profile SRAM draws about 1 mW, which seven or eight pairs still carry.
+foreach {grid masters pitch} [list profiles fakeram7_64x256 [expr {2 * $m5_pitch}] histories fakeregfile_64x64 $m5_pitch] {
+  define_pdn_grid -name $grid -macro -cells $masters -voltage_domains CORE -halo $grid_halo
+  add_pdn_stripe -grid $grid -layer M5 -width $m5_width -spacing 0.072 -pitch $pitch -offset 0.5
+  add_pdn_stripe -grid $grid -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
+}
 
 pdngen
 

@@ -59,14 +59,19 @@ foreach edge {west east} reach [list 1.0 $east_band] {
 }
 
 # Place a port at the free track nearest to height y, on the pin layer, or on the layer above the memories where one stands at the edge.
-proc place_near {edge name y} {
+# Tracks within the spans to avoid, each a pair of heights, are passed over.
+proc place_near {edge name y {avoid {}}} {
   global tracks die dbu pin_layer pin_layer_over_macros
   set layer_name [expr {$edge eq "west" && [over_macro $y] ? $pin_layer_over_macros : $pin_layer}]
   set free [dict get $tracks $edge $layer_name]
   set best -1
   set index 0
   foreach track $free {
-    if {$best < 0 || abs($track - $y) < abs([lindex $free $best] - $y)} { set best $index }
+    set clear 1
+    foreach span $avoid {
+      if {$track >= [lindex $span 0] && $track <= [lindex $span 1]} { set clear 0 }
+    }
+    if {$clear && ($best < 0 || abs($track - $y) < abs([lindex $free $best] - $y))} { set best $index }
     incr index
   }
   if {$best < 0} { error "pins: no free track for $name on $layer_name" }
@@ -82,17 +87,41 @@ proc tile_pin_y {lane pin} {
   return [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Put each lane's symbol and scan ports on the west edge level with the tile pins they feed, and its codes on the east edge level with the tile pins that drive them.
+# Gather the span of each profile SRAM, halo included.
+set profile_spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
+  set box [$inst getBBox]
+  lappend profile_spans [list [expr {[$box yMin] - round($halo_y * $dbu)}] [expr {[$box yMax] + round($halo_y * $dbu)}]]
+}
+
+# Return the height for a symbol port: its tile pin's, or the end of a profile SRAM's span on the tile's side where the pin lies beside
+# the SRAM. Each SRAM is passed by about 1,100 nets, and a port beside it would add its own wire to the busiest cut.
+proc symbol_y {lane pin} {
+  global profile_spans
+  set y [tile_pin_y $lane $pin]
+  set box [[[ord::get_db_block] findInst "u_tile_$lane"] getBBox]
+  set tile_middle [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach span $profile_spans {
+    lassign $span low high
+    if {$y < $low || $y > $high} continue
+    return [expr {$tile_middle > ($low + $high) / 2 ? $high + 1 : $low - 1}]
+  }
+  return $y
+}
+
+# Put each lane's symbol and scan ports on the west edge level with the tile pins they feed, the symbols off the profile SRAMs' spans,
+# and its codes on the east edge level with the tile pins that drive them.
 set placed {}
 set word_bits [expr {[llength [get_ports {sym_data[*]}]] / $lanes}]
 set code_bits [expr {[llength [get_ports {dac_code[*]}]] / $lanes}]
 set tile_chains [expr {([llength [get_ports {scan_in[*]}]] - 2) / $lanes}]
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  place_near west "sym_valid\[$lane\]" [tile_pin_y $lane sym_valid]
+  place_near west "sym_valid\[$lane\]" [symbol_y $lane sym_valid] $profile_spans
   lappend placed "sym_valid\[$lane\]"
   for {set bit 0} {$bit < $word_bits} {incr bit} {
     set name "sym_data\[[expr {$lane * $word_bits + $bit}]\]"
-    place_near west $name [tile_pin_y $lane "sym_data\[$bit\]"]
+    place_near west $name [symbol_y $lane "sym_data\[$bit\]"] $profile_spans
     lappend placed $name
   }
   for {set chain 0} {$chain < $tile_chains} {incr chain} {

@@ -15,14 +15,27 @@ set lanes 8
 set site asap7sc7p5t
 set strip_utilization 0.52
 set east_band 3.0
-set profile_column 15.0
 set strip_grid 0.432
 
-# Stack the 63.72 um tiles 253 rows apart (channels of 4.59 um) with a halo to the die's edges: 8 x 63.72 + 7 x 4.59 + 2 x 0.54 = 542.97 um tall.
-# The profile SRAM, its halo and a 15 um column set the strip at 49.680 um, wider than its area needs. With the 125.928 um tile the die is 178.632 um wide.
-# With a 5 um column, 1,347 nets had to pass the SRAM of lanes 4 and 5 on 1,570 tracks, and the global route's detours cost 500 ps of setup.
-set tile_channel 4.5
+# Stack the 63.72 um tiles 238 rows apart (channels of 0.54 um) with a halo to the die's edges: 8 x 63.72 + 7 x 0.54 + 2 x 0.54 = 514.62 um tall.
+# The profile SRAM, its halo and a 10.166 um column set the strip at 44.496 um. With the 125.928 um tile the die is 173.448 um wide (89,260 um2).
+# The taller stack of 4.59 um channels leaves a column of 1.1 um within the same area, and the nets that pass each inner SRAM no longer fit beside it.
+set tile_channel 0.54
+set profile_column 10.166
 set edge_margin 0.54
+
+# Leave no rows beside a profile SRAM whose column is narrower than this.
+set narrowest_column 5.0
+
+# Turn the profile SRAMs of pairs 2 and 3 by R180, which faces their pins east and their read data north toward the config block.
+set profile_orientations {MY MY R180 R180}
+
+# Fence the config block, the ring and the core reset synchronizer between the inner profile SRAMs, at the strip's starting utilization.
+# The loaders of the pairs in fenced_loaders are fenced at the config side of their SRAM. Fenced beside the inner SRAMs, they crowded
+# the busiest cut, and the global route's setup slack fell from +84 to -14 ps, so the placer takes them.
+set fence_utilization 0.52
+set config_fence {u_config u_ring u_core_reset_sync}
+set fenced_loaders {}
 
 # layers
 set signal_layers M2-M7
