@@ -1285,7 +1285,10 @@ module cem_tb;
     run_edges(100);
   endtask
 
-  // arithmetic edges: clamped codes, offsets, shifts, saturation, halves
+  // lane that enters bypass on invalid words after the arithmetic checks
+  localparam int QUIET_LANE = 3;
+
+  // arithmetic edges: clamped codes, offsets, shifts, saturation, halves, then a bypass entry
   task automatic test_edges();
     int lanes[] = '{0, 1, 2, 3, 4, 5, 6, 7};
     int indexes[] = '{7, 7, 7, 7, 7, 7, 7, 7};
@@ -1330,6 +1333,16 @@ module cem_tb;
       if (cover_half_pos[shift] == 0 || cover_half_neg[shift] == 0)
         fail($sformatf("edges: exact halves at shift %0d not reached both ways", shift));
     end
+
+    // A filtering lane that enters bypass on invalid words has neither filtered nor mapped codes
+    // to load, so its code registers must still clear the last filtered codes.
+    $display("[%0t] lane %0d enters bypass while its words are invalid", $realtime, QUIET_LANE);
+    valid_percent[QUIET_LANE] = 0;
+    run_edges(2 * LATENCY);
+    ring_bypass(QUIET_LANE, 1'b1);
+    settle();
+    run_edges(2 * LATENCY);
+    valid_percent[QUIET_LANE] = 80;
   endtask
 
   // register access, read-back of whole words and ring corner cases
