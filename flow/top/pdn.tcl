@@ -41,11 +41,13 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 # Cross each memory's M4 supply pins with M5 straps, and climb to M7 through M6 straps of its own.
 # Space the M5 pairs over the profile SRAMs twice as far apart, which frees 64 M5 tracks over each for the nets that pass it.
-# A profile SRAM draws about 1 mW, which seven or eight pairs still carry.
-foreach {grid masters pitch} [list profiles fakeram7_64x256 [expr {2 * $m5_pitch}] histories fakeregfile_64x64 $m5_pitch] {
+# A profile SRAM draws about 1 mW, which seven or eight pairs still carry. Put the M6 pairs over the history regfiles twice as close,
+# because at full load the static drop peaked at 2.02 % in the north regfile's own grid, over the top's 2.0 %.
+foreach {grid masters m5 m6} [list profiles fakeram7_64x256 [expr {2 * $m5_pitch}] $m6_pitch \
+    histories fakeregfile_64x64 $m5_pitch [expr {$m6_pitch / 2}]] {
   define_pdn_grid -name $grid -macro -cells $masters -voltage_domains CORE -halo $grid_halo
-  add_pdn_stripe -grid $grid -layer M5 -width $m5_width -spacing 0.072 -pitch $pitch -offset 0.5
-  add_pdn_stripe -grid $grid -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
+  add_pdn_stripe -grid $grid -layer M5 -width $m5_width -spacing 0.072 -pitch $m5 -offset 0.5
+  add_pdn_stripe -grid $grid -layer M6 -width $m6_width -spacing 0.096 -pitch $m6 -offset $m6_offset
   add_pdn_connect -grid $grid -layers {M4 M5}
   add_pdn_connect -grid $grid -layers {M5 M6}
   add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078

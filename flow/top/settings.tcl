@@ -99,8 +99,9 @@ set memory_clock_buffer BUFx6f_ASAP7_75t_R
 # Their read data have their typical clock-to-output at every corner, so a larger lead fails hold on them at the slow one.
 set memory_clock_lead 60
 
-# Clock the input port registers 10 ps ahead of the registers' mean, within the port registers' 30 ps window of it.
-set input_register_lead 10
+# Clock the input port registers at the registers' mean. Aimed 10 ps ahead at placement, lane 7's registers came out 54 ps ahead
+# of sign-off's mean after routing, over its 47 ps window, because the tree's levels lie 20 to 40 ps apart.
+set input_register_lead 0
 
 # Delay a tile's clock by buffers while its hold slack in exceeds that out by 20 ps, with at most eight of them.
 set tile_clock_buffer BUFx4_ASAP7_75t_R
