@@ -399,13 +399,25 @@ check-flat-timing-selftest:
 ## Hand-off and sign-off
 
 HANDOFF := build/handoff
-HANDOFF_KEY := $(call key,flow/common/handoff.tcl flow/tile/settings.tcl flow/top/settings.tcl $(wildcard constraints/*.sdc),$(TILE_FINAL_KEY) $(TOP_FINAL_KEY))
+HANDOFF_WORK := build/handoff_work
+HANDOFF_SCRIPTS := flow/common/handoff.tcl flow/common/handoff_timing.tcl flow/common/handoff_sdc.tcl flow/common/handoff_sdc_check.tcl \
+  flow/common/handoff_sdc_read.tcl scripts/handoff_sdc_test.sh flow/common/checks.tcl flow/common/corners.tcl flow/common/design.tcl
+HANDOFF_KEY := $(call key,$(HANDOFF_SCRIPTS) flow/tile/settings.tcl flow/top/settings.tcl $(wildcard constraints/*.sdc),$(TILE_FINAL_KEY) $(TOP_FINAL_KEY))
 HANDOFF_STAMP := $(HANDOFF)/stamps/handoff.$(HANDOFF_KEY)
+HANDOFF_POWER_KEY := $(call key,scripts/handoff_power.sh scripts/check_power.sh scripts/check_power.tcl scripts/check_common.sh \
+  tools/activity.sh tb/cem_tb.sv tests/power_window.sv model/cem_model_pkg.sv,$(TILE_FINAL_KEY) $(TOP_FINAL_KEY))
+HANDOFF_POWER_STAMP := $(HANDOFF)/stamps/power.$(HANDOFF_POWER_KEY)
+HANDOFF_RUNS ?= cem_tile=r06 cem_top=r09
 
 .PHONY: handoff signoff
 handoff: $(HANDOFF_STAMP)
+handoff: handoff-power
 
-# Each level's GDS, LEF, Liberty at three corners, netlist, SPEF and SDC by mode, each corner in a session of its own.
+.PHONY: handoff-power handoff-figures
+handoff-power: $(HANDOFF_POWER_STAMP)
+
+# Each level's GDS, LEF, Liberty at three corners, netlist and SPEF, each corner in a session of its own, then its SDC by mode
+# with every port delay as a number, and a test that reads each SDC back.
 $(HANDOFF_STAMP): | $(TILE_FINAL) $(TOP_FINAL)
 	$(call begin,$(HANDOFF),handoff)
 	for level in $(TILE) $(TOP); do \
@@ -413,11 +425,27 @@ $(HANDOFF_STAMP): | $(TILE_FINAL) $(TOP_FINAL)
 	    HANDOFF_LEVEL=$$level HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF)/$$level $(call layout,flow/common/handoff.tcl) \
 	      2>&1 | tee $(HANDOFF)/logs/$$level.$$corner.log; \
 	  done; \
+	  for mode in func shift; do \
+	    HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF)/$$level HANDOFF_WORK=$(HANDOFF_WORK)/sdc \
+	      $(call layout,flow/common/handoff_sdc.tcl) 2>&1 | tee $(HANDOFF)/logs/$$level.$$mode.sdc.log; \
+	  done; \
 	  cp build/$$level/final/$$level.gds build/$$level/final/$$level.v $(HANDOFF)/$$level/; \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
 	done
+	LAYOUT='$(call layout,)' HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK)/sdc scripts/handoff_sdc_test.sh 2>&1 | tee $(HANDOFF)/logs/sdc_test.log
 	ls -l $(HANDOFF)/$(TILE) $(HANDOFF)/$(TOP)
 	touch $@
+
+# Power and activity of the three workloads at both levels, from the project's power check run into a scratch folder of its own.
+$(HANDOFF_POWER_STAMP): | $(TILE_FINAL) $(TOP_FINAL)
+	$(call begin,$(HANDOFF),power)
+	$(check_design_environment) CHECK_TILE_NETLIST=$(TILE_BUILD)/final/$(TILE).v CHECK_TOP_NETLIST=$(TOP_BUILD)/final/$(TOP).v \
+	  CHECK_SCRATCH=$(HANDOFF_WORK)/power HANDOFF_DIR=$(HANDOFF) scripts/handoff_power.sh 2>&1 | tee $(HANDOFF)/logs/power.log
+	touch $@
+
+# Measure the integration guide's figures on the final layouts and rewrite its tables, naming the runs in HANDOFF_RUNS.
+handoff-figures: | $(HANDOFF_STAMP) $(HANDOFF_POWER_STAMP)
+	LAYOUT='$(call layout,)' HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK)/figures HANDOFF_RUNS='$(HANDOFF_RUNS)' \
+	  scripts/handoff_figures.sh 2>&1 | tee $(HANDOFF)/logs/figures.log
 
 # Rebuild both levels to GDS, run the sign-off command on the tile and then the top, and the project's own checks.
 signoff: $(HANDOFF_STAMP)

@@ -78,8 +78,18 @@ fi
 # parasitics
 tile_spef=$(signoff_spef cem_tile tile)
 top_spef=$(signoff_spef cem_top top)
+
 echo "power: tile parasitics ${tile_spef:-estimated from placement, as no sign-off run was made on this layout}"
 echo "power: top parasitics ${top_spef:-estimated from placement, as no sign-off run was made on this layout}"
+
+# Copy the parasitics now, so that a sign-off run started later cannot swap them under the analysis.
+for level in tile top; do
+  spef_var=${level}_spef
+  if [[ -n ${!spef_var} ]]; then
+    cp "${!spef_var}" "$scratch/$level.spef" || fail "cannot copy ${!spef_var}"
+    printf -v "$spef_var" '%s' "$scratch/$level.spef"
+  fi
+done
 
 # files
 models=$(cell_models) || fail "the kit's cell models are missing under $FLOW_HOME/platforms/asap7/verilog/stdcell"

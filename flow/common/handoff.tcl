@@ -3,6 +3,8 @@
 set level $::env(HANDOFF_LEVEL)
 set corner $::env(HANDOFF_CORNER)
 source flow/[dict get {cem_tile tile cem_top top} $level]/settings.tcl
+source flow/common/checks.tcl
+source flow/common/handoff_timing.tcl
 set handoff $::env(HANDOFF_DIR)
 file mkdir $handoff
 puts "handoff: $design at the $corner corner into $handoff"
@@ -27,18 +29,15 @@ if {$design eq "cem_top"} {
 }
 
 read_db $build/final/$design.odb
+source flow/common/design.tcl
 
 # Drop the driving cells and the OCV derates from a copy of the constraints. The model would count the clock driver into
 # every arc, and the level that reads the view applies its own derates, which must not count twice.
 set view_sdc $handoff/$design.$corner.views.sdc
-set input [open $sdc]
-set output [open $view_sdc w]
-foreach line [split [read -nonewline $input] \n] {
-  set command [string trim $line]
-  if {![string match set_driving_cell* $command] && ![string match set_timing_derate* $command]} { puts $output $line }
-}
-close $input
-close $output
+constraints_without $sdc $view_sdc {set_driving_cell* set_timing_derate*}
+
+# Time once ahead of the constraints, so that the first update's library warnings do not count against them.
+worst_slack -max
 set ::clock_tree_built 1
 read_constraints $view_sdc
 file delete $view_sdc

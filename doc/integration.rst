@@ -1,0 +1,900 @@
+Dasyure-CEM integration guide
+=============================
+
+``cem_top`` is a hard block in ASAP7 that takes eight lanes of 25 PAM4 symbols on its west edge in
+every cycle of ``clk_core`` (0.941 ns) and returns each lane's 25 DAC codes on its east edge seven
+cycles later. It holds eight copies of the filter tile ``cem_tile``, the history and profile
+memories and a configuration ring on ``clk_ring``. Ports, registers and the ring protocol are
+defined in the Dasyure-CEM interface, and function and timing in the Dasyure-CEM specification.
+
+The figures in this guide are measured on the final layouts. Each table names the run it comes
+from, and ``make handoff-figures`` measures them again and rewrites the tables (see Refreshing the
+figures). Figures that rest on the memories' typical-only views are estimates: the timing of paths
+into and out of the memories, the memory clock pins' arrival, and the memories' share of the static
+drop.
+
+Views
+-----
+
+``make handoff`` writes every view from the final databases into ``build/handoff/``, one folder a
+level. The top's folder is the one you need. The tile's folder holds the same views of a single
+tile, for a check inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File in ``build/handoff/cem_top/``
+     - Notes
+   * - layout
+     - ``cem_top.gds``
+     - merged with the tiles' layout and the kit's cells
+   * - abstract
+     - ``cem_top.lef``
+     - pins, supply pins and blockages (see Layers and blockages)
+   * - timing
+     - ``cem_top_slow.lib``, ``cem_top_typical.lib``, ``cem_top_fast.lib``
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each from a session of its own corner, without OCV derates and driving cells, which you apply yourself
+   * - netlist
+     - ``cem_top.v``
+     - the final netlist without fill cells; tap cells have no timing view
+   * - parasitics
+     - ``cem_top.spef``
+     - extracted by the layout tool from the routed wires with the kit's one set of RC rules, so it serves every corner
+   * - constraints
+     - ``cem_top.func.sdc``, ``cem_top.shift.sdc``
+     - one file a mode, with every port delay as a number (see Port budgets)
+   * - power
+     - ``power/workload.txt``, ``power/idle.txt``, ``power/partial.txt``, ``power/summary.txt``
+     - standard-cell power of each workload (see Power)
+   * - activity
+     - ``power/workload.saif``, ``power/idle.saif``, ``power/partial.saif``
+     - switching activity of each workload's window, under ``cem_tb/dut``
+
+The tile's power reports list each lane, and its activity comes as one file a lane and workload
+(``power/workload.lane3.saif``, under ``cem_tb/dut/u_tile_3``). The activity files list nets, as the
+simulator writes them, and not cell pins. A tool that matches activity to pin names finds only the
+ports, so give each net's activity to the pins on it, as the project's power check does
+(``scripts/check_power.tcl``).
+
+``make handoff`` reads both levels' final stages. When they are up to date it rebuilds nothing, and
+when a layout input has changed since, it runs the layout first, so check with ``make -n handoff``
+before you start it. It also reads each constraints file back and tests it (see Port budgets), and
+``make handoff-power``, which it calls, runs the power check into ``build/handoff_work/power`` and
+copies its figures and activity.
+
+Pins
+----
+
+Every signal pin is on the west or the east edge. The symbol inputs of lane i lie on the west edge
+level with tile i, which is placed with lane 0 at the north, and the codes of lane i lie on the east
+edge level with the same tile. A tile's scan pins sit among its lane's symbol pins. The clocks, the
+resets, the ring, ``scan_en`` and the top's own two chains are grouped at the middle of the west
+edge. Pins are on M4, and on M6 where a memory stands behind the west edge.
+
+.. begin figures pins
+
+Measured on the final DEF of run r09 (build/handoff_work/r09_top/cem_top.def, 2026-12-23 02:30 UTC). The die is 178.632 by 542.97 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - From (um)
+     - To (um)
+     - Layers
+     - Tile rows (um)
+   * - lane 0 symbols: ``sym_valid[0]``, ``sym_data[49:0]``, ``scan_in`` and ``scan_out[3:0]``
+     - west
+     - 481.616
+     - 541.328
+     - M6, M4
+     - 478.752 to 542.472
+   * - lane 0 codes: ``dac_valid[0]``, ``dac_code[199:0]``
+     - east
+     - 479.436
+     - 541.788
+     - M4
+     - 478.752 to 542.472
+   * - lane 1 symbols: ``sym_valid[1]``, ``sym_data[99:50]``, ``scan_in`` and ``scan_out[7:4]``
+     - west
+     - 413.264
+     - 472.976
+     - M6, M4
+     - 410.400 to 474.120
+   * - lane 1 codes: ``dac_valid[1]``, ``dac_code[399:200]``
+     - east
+     - 411.084
+     - 473.436
+     - M4
+     - 410.400 to 474.120
+   * - lane 2 symbols: ``sym_valid[2]``, ``sym_data[149:100]``, ``scan_in`` and ``scan_out[11:8]``
+     - west
+     - 344.912
+     - 404.688
+     - M4, M6
+     - 342.096 to 405.816
+   * - lane 2 codes: ``dac_valid[2]``, ``dac_code[599:400]``
+     - east
+     - 342.780
+     - 405.132
+     - M4
+     - 342.096 to 405.816
+   * - lane 3 symbols: ``sym_valid[3]``, ``sym_data[199:150]``, ``scan_in`` and ``scan_out[15:12]``
+     - west
+     - 276.624
+     - 336.400
+     - M6, M4
+     - 273.792 to 337.512
+   * - lane 3 codes: ``dac_valid[3]``, ``dac_code[799:600]``
+     - east
+     - 274.476
+     - 336.828
+     - M4
+     - 273.792 to 337.512
+   * - lane 4 symbols: ``sym_valid[4]``, ``sym_data[249:200]``, ``scan_in`` and ``scan_out[19:16]``
+     - west
+     - 208.336
+     - 268.112
+     - M6, M4
+     - 205.488 to 269.208
+   * - lane 4 codes: ``dac_valid[4]``, ``dac_code[999:800]``
+     - east
+     - 206.172
+     - 268.524
+     - M4
+     - 205.488 to 269.208
+   * - lane 5 symbols: ``sym_valid[5]``, ``sym_data[299:250]``, ``scan_in`` and ``scan_out[23:20]``
+     - west
+     - 140.048
+     - 199.760
+     - M6, M4
+     - 137.184 to 200.904
+   * - lane 5 codes: ``dac_valid[5]``, ``dac_code[1199:1000]``
+     - east
+     - 137.868
+     - 200.220
+     - M4
+     - 137.184 to 200.904
+   * - lane 6 symbols: ``sym_valid[6]``, ``sym_data[349:300]``, ``scan_in`` and ``scan_out[27:24]``
+     - west
+     - 71.696
+     - 131.472
+     - M6, M4
+     - 68.880 to 132.600
+   * - lane 6 codes: ``dac_valid[6]``, ``dac_code[1399:1200]``
+     - east
+     - 69.564
+     - 131.916
+     - M4
+     - 68.880 to 132.600
+   * - lane 7 symbols: ``sym_valid[7]``, ``sym_data[399:350]``, ``scan_in`` and ``scan_out[31:28]``
+     - west
+     - 3.408
+     - 63.184
+     - M6, M4
+     - 0.576 to 64.296
+   * - lane 7 codes: ``dac_valid[7]``, ``dac_code[1599:1400]``
+     - east
+     - 1.260
+     - 63.612
+     - M4
+     - 0.576 to 64.296
+   * - ``clk_core``
+     - west
+     - 271.500
+     - 271.500
+     - M4
+     -
+   * - ``clk_ring``
+     - west
+     - 271.980
+     - 271.980
+     - M4
+     -
+   * - ``ring_in``
+     - west
+     - 270.540
+     - 270.540
+     - M4
+     -
+   * - ``ring_out``
+     - west
+     - 273.424
+     - 273.424
+     - M6
+     -
+   * - ``ring_shift``
+     - west
+     - 272.940
+     - 272.940
+     - M4
+     -
+   * - ``ring_update``
+     - west
+     - 270.060
+     - 270.060
+     - M4
+     -
+   * - ``rst_core_n``
+     - west
+     - 271.020
+     - 271.020
+     - M4
+     -
+   * - ``rst_ring_n``
+     - west
+     - 272.460
+     - 272.460
+     - M4
+     -
+   * - ``scan_en``
+     - west
+     - 269.584
+     - 269.584
+     - M6
+     -
+   * - ``scan_in[32]``
+     - west
+     - 273.872
+     - 273.872
+     - M6
+     -
+   * - ``scan_in[33]``
+     - west
+     - 269.392
+     - 269.392
+     - M6
+     -
+   * - ``scan_out[32]``
+     - west
+     - 274.064
+     - 274.064
+     - M6
+     -
+   * - ``scan_out[33]``
+     - west
+     - 268.496
+     - 268.496
+     - M6
+     -
+
+.. end figures pins
+
+Clocks
+------
+
+``clk_core`` enters at the middle of the west edge and drives one tree over the top's registers,
+the memories' clock pins and the eight tiles' clock pins. The tree reaches each tile's clock pin
+ahead of the top's registers, by about the tile's own insertion delay as its timing view gives it.
+The memories are clocked ahead of the registers too, for the hold time of their inputs.
+``clk_ring`` enters beside ``clk_core`` and drives a small tree in the west strip. The two clocks
+are asynchronous, and every path between them is a handshake crossing bounded to one core period.
+
+Balance your own tree to the mean insertion delay of ``clk_core`` at the top's registers, because
+the port budgets count from the mean arrival at those registers. The registers in the tiles never
+meet a port. They are given as each tile pin's arrival plus the tile's own insertion delay, measured
+at its level at the same corner. The spread is the latest less the earliest arrival over the same
+sinks.
+
+.. begin figures clocks
+
+Measured with the layout tool on the final databases, one corner a session, on extracted wires and without OCV
+derates. The top's figures are from run r09 (build/handoff_work/r09_top/cem_top.odb, 2026-12-23 02:30 UTC), the tile's from run r06 (build/handoff_work/r06_tile/cem_tile.def, 2026-12-23 01:20 UTC).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Corner
+     - Count
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+     - Spread (ps)
+   * - ``clk_core``
+     - registers of the top
+     - SS
+     - 2736
+     - 477.0
+     - 492.1
+     - 519.7
+     - 42.7
+   * - ``clk_core``
+     - registers of the top
+     - TT
+     - 2736
+     - 338.6
+     - 346.8
+     - 366.5
+     - 27.9
+   * - ``clk_core``
+     - registers of the top
+     - FF
+     - 2736
+     - 255.9
+     - 264.8
+     - 279.8
+     - 23.9
+   * - ``clk_core``
+     - registers in the tiles
+     - SS
+     - 34408
+     - 534.0
+     - 571.0
+     - 595.2
+     - 61.2
+   * - ``clk_core``
+     - registers in the tiles
+     - TT
+     - 34408
+     - 378.5
+     - 401.5
+     - 420.7
+     - 42.1
+   * - ``clk_core``
+     - registers in the tiles
+     - FF
+     - 34408
+     - 288.6
+     - 305.7
+     - 324.0
+     - 35.4
+   * - ``clk_core``
+     - tile clock pins
+     - SS
+     - 8
+     - 244.0
+     - 264.5
+     - 274.9
+     - 30.9
+   * - ``clk_core``
+     - tile clock pins
+     - TT
+     - 8
+     - 178.2
+     - 190.1
+     - 199.8
+     - 21.6
+   * - ``clk_core``
+     - tile clock pins
+     - FF
+     - 8
+     - 139.1
+     - 147.7
+     - 156.8
+     - 17.7
+   * - ``clk_core``
+     - memory clock pins
+     - SS
+     - 12
+     - 406.5
+     - 430.2
+     - 454.0
+     - 47.5
+   * - ``clk_core``
+     - memory clock pins
+     - TT
+     - 12
+     - 286.8
+     - 300.8
+     - 316.6
+     - 29.8
+   * - ``clk_core``
+     - memory clock pins
+     - FF
+     - 12
+     - 219.4
+     - 228.2
+     - 239.7
+     - 20.3
+   * - ``clk_ring``
+     - registers of the top
+     - SS
+     - 277
+     - 159.3
+     - 163.9
+     - 166.2
+     - 6.9
+   * - ``clk_ring``
+     - registers of the top
+     - TT
+     - 277
+     - 109.2
+     - 112.7
+     - 115.3
+     - 6.1
+   * - ``clk_ring``
+     - registers of the top
+     - FF
+     - 277
+     - 80.1
+     - 84.5
+     - 87.3
+     - 7.1
+
+Inside each tile, from its own clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Corner
+     - Count
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+     - Spread (ps)
+   * - ``clk_core``
+     - registers
+     - SS
+     - 4301
+     - 290.0
+     - 306.5
+     - 320.3
+     - 30.3
+   * - ``clk_core``
+     - registers
+     - TT
+     - 4301
+     - 200.3
+     - 211.4
+     - 220.8
+     - 20.5
+   * - ``clk_core``
+     - registers
+     - FF
+     - 4301
+     - 149.5
+     - 158.0
+     - 167.2
+     - 17.8
+
+.. end figures clocks
+
+In the ``shift`` mode both clocks run at 10 ns.
+
+Port budgets
+------------
+
+A port budget is the part of the period that lies outside the block. It counts from the mean
+arrival of the port's clock at the block's registers, at the slow corner for setup. For an input,
+the budget is how late after that arrival your data may reach the pin. For an output, it is how
+much of the period your logic needs after the pin. The ``-min`` budgets are 0, so your data must
+not change at an input before the mean clock arrival, and you must allow for an output changing as
+early as the block launches it.
+
+The committed constraints find the register nearest the mean arrival when they are read. The
+hand-off files give every delay as a number instead: the budget plus that register's clock arrival
+for an input, or less it for an output. The ``-max`` delays take the arrival at SS, where setup is
+checked, and the ``-min`` delays the arrival at FF, where hold binds. Read them with the clocks
+propagated, as the files themselves set. Each file names its reference register and that
+register's early and late arrival at SS and FF in a comment, so you can give the ``-min`` delays
+the SS arrival when you check hold at SS (the input's early arrival, the output's late arrival).
+
+A number carries no clock reconvergence credit. Where an output's launching path shares the root of
+the tree with the reference register, the hand-off file times that output somewhat tighter than the
+committed constraints do, and each file's header says by how much at most.
+
+.. begin figures budgets
+
+From the hand-off constraints of run r09 (build/handoff_work/r09_top/cem_top.odb, 2026-12-23 02:30 UTC), functional mode (``cem_top.func.sdc``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Clock
+     - Budget, max and min (ps)
+     - Hand-off -max at SS (ps)
+     - Hand-off -min at FF (ps)
+   * - ``sym_valid[*] sym_data[*]``
+     - input
+     - ``clk_core``
+     - 420, 0
+     - 935.8
+     - 241.9
+   * - ``dac_valid[*] dac_code[*]``
+     - output
+     - ``clk_core``
+     - 330, 0
+     - -117.8
+     - -277.8
+   * - ``ring_in ring_shift ring_update``
+     - input
+     - ``clk_ring``
+     - 5000, 0
+     - 5172.5
+     - 74.2
+   * - ``ring_out``
+     - output
+     - ``clk_ring``
+     - 5000, 0
+     - 4858.5
+     - -88.8
+   * - ``scan_in[32:0]``
+     - input
+     - ``clk_core``
+     - 1500, 0
+     - 2015.8
+     - 241.9
+   * - ``scan_out[32:0]``
+     - output
+     - ``clk_core``
+     - 1500, 0
+     - 1052.2
+     - -277.8
+   * - ``scan_in[33]``
+     - input
+     - ``clk_ring``
+     - 1500, 0
+     - 1672.5
+     - 74.2
+   * - ``scan_out[33]``
+     - output
+     - ``clk_ring``
+     - 1500, 0
+     - 1358.5
+     - -88.8
+   * - ``rst_core_n``
+     - input
+     - ``clk_core``
+     - 0, 0
+     - 515.8
+     - 241.9
+   * - ``rst_ring_n``
+     - input
+     - ``clk_ring``
+     - 0, 0
+     - 172.5
+     - 74.2
+
+``clk_core`` reaches the reference register ``u_feeder.gen_lane[5].own_copy[5]$_DFF_P_/CLK`` at 447.8 to 515.8 ps at SS and at 241.9 to 277.8 ps at FF, early to late.
+``clk_ring`` reaches the reference register ``u_ring.command_data[240]$_DFF_P_/CLK`` at 141.5 to 172.5 ps at SS and at 74.2 to 88.8 ps at FF, early to late.
+
+From the tile's hand-off constraints of run r06 (build/handoff_work/r06_tile/cem_tile.def, 2026-12-23 01:20 UTC), which give the budgets that the top meets at each tile:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Clock
+     - Budget, max and min (ps)
+     - Hand-off -max at SS (ps)
+     - Hand-off -min at FF (ps)
+   * - ``sym_valid sym_data[*] nbr_lo_valid nbr_lo_data[*] nbr_hi_valid nbr_hi_data[*]``
+     - input
+     - ``clk_core``
+     - 250, 0
+     - 572.8
+     - 141.1
+   * - ``hist_data[*]``
+     - input
+     - ``clk_core``
+     - 400, 0
+     - 722.8
+     - 141.1
+   * - ``prof_data[*] prof_load ctl_bypass``
+     - input
+     - ``clk_core``
+     - 300, 0
+     - 622.8
+     - 141.1
+   * - ``rst_core_n``
+     - input
+     - ``clk_core``
+     - 300, 0
+     - 622.8
+     - 141.1
+   * - ``dac_valid dac_code[*]``
+     - output
+     - ``clk_core``
+     - 400, 0
+     - 129.4
+     - -166.3
+   * - ``scan_in[*]``
+     - input
+     - ``clk_core``
+     - 2000, 0
+     - 2322.8
+     - 141.1
+   * - ``scan_out[*]``
+     - output
+     - ``clk_core``
+     - 2000, 0
+     - 1729.4
+     - -166.3
+
+``clk_core`` reaches the reference register ``u_operands.tap_register[4].held[52]$_DFF_P_/CLK`` at 270.6 to 322.8 ps at SS and at 141.1 to 166.3 ps at FF, early to late.
+
+.. end figures budgets
+
+``make handoff`` tests each file in two ways. The layout tool reads it on the final database and
+must find the same slack on every port path at SS setup and at FF hold as the committed constraints
+give, less the reconvergence credit, within 0.01 ps. OpenSTA then reads it on the hand-off netlist
+and views without any other file and must print no message. A copy with a port name that does not
+exist, and the committed file, which sources the sign-off command's SDC procedures, must both be
+refused. The results are in ``build/handoff/logs/sdc_test.log``.
+
+Resets
+------
+
+Both resets are active low. You may assert them at any time, and the block synchronizes them in its
+own clock domains, so you may also release them without regard to the clocks. Both clocks must run
+while a reset is held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - ``rst_core_n``
+     - 68 ``clk_core`` cycles (64.0 ns)
+     - the pipeline, the history memories (by a sweep of all 64 entries), each lane's profile state, pending swaps and the core side of the ring crossing
+   * - ``rst_ring_n``
+     - 4 ``clk_ring`` cycles (40 ns)
+     - the ring's control, its status and ``ring_out``, not the command held in the ring register
+
+At power-up, assert both together and hold each for at least its minimum length. The bench releases
+the ring reset first, as these lengths order them, and that is the order its runs cover. After
+``rst_core_n`` rises, the words at the first two ``clk_core`` edges are ignored, the word at the
+third edge is the first one captured, and its codes appear seven edges later. Until then
+``dac_valid`` and ``dac_code`` are 0. After a reset every lane is in bypass and maps symbols to
+codes. Neither reset touches the profile memories, whose contents are unknown from power-up until
+you write them. The exact edges at which each reset takes effect are in the Dasyure-CEM interface,
+section Reset boundaries.
+
+Ring access
+-----------
+
+The ring is a 268-bit shift register on ``clk_ring``. A transfer runs as follows.
+
+1. Shift the command in over 268 edges with ``ring_shift`` high, DATA[0] first and STATUS last.
+   ``ring_in`` enters at the top bit and the register shifts toward bit 0.
+2. Give one edge with ``ring_update`` high and ``ring_shift`` low. The ring is then busy and ignores
+   both inputs.
+3. Wait for the transfer to end. The ring is idle within 8 ``clk_ring`` cycles of the update edge,
+   and shift edges before then are ignored.
+4. Shift the result out over the next 268 edges. Bit j of the result is on ``ring_out`` after shift
+   edge j+1, DATA[0] first, and you shift the next command in at the same time.
+
+A transfer therefore takes at least 268 + 8 = 276 ring cycles, 2.76 us at 10 ns. A transfer that
+meets a core reset ends within 8 ring cycles after ``rst_core_n`` rises. STATUS reads 0 when
+the command ran, 1 when a core reset aborted it and 2 when the core was in reset and nothing was
+sent. After ``rst_ring_n`` rises, shifts and updates act from the third ``clk_ring`` edge on. After
+``rst_core_n`` rises, an update is accepted from the fourth ``clk_ring`` edge on, and one at the
+first two edges is refused with STATUS 2.
+
+To put a lane into operation, write its profile word (address 0x100 + 32 x lane + profile), write
+SWAP (0x010) with the lane's bit in the mask and the profile index, and clear the bypass bit of
+LANE_CTRL[lane] (0x000 + lane). A swap reaches the lane within 7 core cycles of the SWAP write, so a
+later transfer always finds it done.
+
+Power grid
+----------
+
+The block's grid rises from M1 and M2 rails through M7 straps to M8 and M9 straps over the whole
+die. The M9 straps are the supply pins: connect your grid to them. The abstract also lists the ends
+of the M1 and M2 rails, of the memories' M6 straps and of the M8 straps where they meet the die
+edge as supply shapes. The tiles' own grid ends in M6 straps, which the top reaches by via stacks
+from M7.
+
+.. begin figures grid
+
+From flow/top/settings.tcl and flow/tile/settings.tcl, with the M9 pins counted in the final DEF of run r09 (build/handoff_work/r09_top/cem_top.odb, 2026-12-23 02:30 UTC):
+16 VDD straps from x = 7.400 um and 17 VSS straps from x = 4.200 um, each running the whole
+height of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch of a pair (um)
+     - Spacing (um)
+   * - M9
+     - vertical straps, the supply pins
+     - 1.6
+     - 10.8
+     - 1.6
+   * - M8
+     - horizontal straps
+     - 1.6
+     - 10.8
+     - 1.6
+   * - M7
+     - vertical straps over the whole die
+     - 0.544
+     - 10.8
+     - 0.544
+   * - M6
+     - the tiles' supply pins, horizontal straps
+     - 0.288
+     - 5.4
+     - 0.096
+   * - M1, M2
+     - rails on every row
+     - 0.018
+     - 0.540
+     -
+
+.. end figures grid
+
+The specification allows a static drop of 3% of the supply on each rail, 21 mV at 0.70 V, and shares
+it as 1.0% inside the tile and 2.0% in the top, because the two drops add. That leaves nothing of the
+3% for your grid above the M9 pins. Each level's drop below is from its own sign-off run, at full
+load with the memories' power estimated (1 mW for each profile memory, 2 mW for each history
+memory) and with the supply ideal at the M9 pins. What the measured drops leave unused is not
+allotted to you, so agree any use of it with the block's owners first. The tile's drop was within
+its 1.0% in its passing sign-off (r06).
+
+.. begin figures drop
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - VDD drop
+     - VSS drop
+     - Share of the 3%
+   * - ``cem_tile``
+     - no sign-off results of this layout in build/signoff/cem_tile
+     -
+     -
+     - 1.0%
+   * - ``cem_top``
+     - sign-off of r09 (build/signoff/cem_top, 2026-12-23 02:41 UTC)
+     - 1.69%
+     - 1.57%
+     - 2.0%
+
+.. end figures drop
+
+Layers and blockages
+--------------------
+
+The tile routes on M1 to M6, with its signal pins on M4 and its supply pins on M6. The top routes
+signals on M2 to M7 and clocks on M4 to M7, and uses M8 and M9 for power only. The abstracts block
+every layer they use over the whole outline, so you cannot route over the block on any layer up to
+M9, and you reach its pins from the west and east edges only. Where straps end at the north and
+south edges, the top's blockages reach a little past its outline, as the last column shows, so keep
+that much room to a neighbour there.
+
+.. begin figures layers
+
+From the hand-off abstracts (``cem_tile.lef`` of run r06 (build/handoff_work/r06_tile/cem_tile.def, 2026-12-23 01:20 UTC), ``cem_top.lef`` of run r09 (build/handoff_work/r09_top/cem_top.odb, 2026-12-23 02:30 UTC)):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Size (um)
+     - Signal pin layers
+     - Supply pin layers
+     - Blocked layers
+     - Blockages span (um)
+   * - ``cem_tile``
+     - 125.928 by 63.72
+     - M4
+     - M6
+     - LVTN, LVTP, RVTN, RVTP, M1, M2, M3, M4, M5, M6
+     - (0, 0) to (125.928, 63.72)
+   * - ``cem_top``
+     - 178.632 by 542.97
+     - M4, M6
+     - M6, M9, M8, M2, M1
+     - LVTN, LVTP, RVTN, RVTP, M1, M2, M3, M4, M5, M6, M7, M8, M9
+     - (0, -0.027) to (178.632, 542.997)
+
+.. end figures layers
+
+Scan
+----
+
+The design is full scan, with 34 chains in ``cem_top``. Chain 4i+j is chain j of tile i, chain 32
+holds the top's own ``clk_core`` flops and chain 33 its ``clk_ring`` flops. Shift with ``scan_en``
+high and both clocks at 10 ns, the ``shift`` mode of the constraints. Every flop of a chain inverts
+the bit that it passes on, because the kit's scan flop has only an inverted output. Counted from
+``scan_in``, the flops at even positions therefore hold the shifted bit true and those at odd
+positions hold it inverted, and ``scan_out`` repeats ``scan_in`` delayed by the chain's length.
+``scan_en`` also opens every clock gate, so hold it low in operation.
+
+.. begin figures scan
+
+Traced on the final databases of run r06 (build/handoff_work/r06_tile/cem_tile.def, 2026-12-23 01:20 UTC) and run r09 (build/handoff_work/r09_top/cem_top.odb, 2026-12-23 02:30 UTC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops each
+     - Clock
+   * - 4i + 0, chain 0 of tile i (i = 0 to 7)
+     - 1075
+     - ``clk_core``
+   * - 4i + 1, chain 1 of tile i (i = 0 to 7)
+     - 1075
+     - ``clk_core``
+   * - 4i + 2, chain 2 of tile i (i = 0 to 7)
+     - 1075
+     - ``clk_core``
+   * - 4i + 3, chain 3 of tile i (i = 0 to 7)
+     - 1076
+     - ``clk_core``
+   * - 32, the top's own
+     - 2736
+     - ``clk_core``
+   * - 33, the top's own
+     - 277
+     - ``clk_ring``
+
+.. end figures scan
+
+Power
+-----
+
+The figures below are the standard-cell power of both levels in the three workloads of the
+specification's targets, simulated on the final netlists. The memories are left out. Each workload
+drives random valid symbols on all eight lanes in every cycle. At full load every lane filters with
+every tap, at idle every lane is in bypass, and at partial load lanes 0 to 3 filter with six main
+taps while lanes 4 to 7 are in bypass.
+
+.. begin figures power
+
+Standard-cell power at TT (0.70 V, 25 C), written by the power check of 2026-12-23 03:29 UTC on
+the final netlists of run r06 (build/handoff_work/r06_tile/cem_tile.def, 2026-12-23 01:20 UTC) and run r09 (build/handoff_work/r09_top/cem_top.odb, 2026-12-23 02:30 UTC), and taken into the hand-off by ``make handoff-power``.
+Tile: final netlist, parasitics ``build/signoff/cem_tile/parasitics/TT.spef``; top: final netlist, parasitics ``build/signoff/cem_top/parasitics/TT.spef``.
+Each run's window is workload 6194 to 7136 ns, idle 177 to 1119 ns, partial 10135 to 11077 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Tiles (mW)
+     - Top's own cells (mW)
+     - Design (mW)
+     - Share of full load
+   * - full load (``+test=workload``)
+     - 194.68
+     - 10.04
+     - 204.72
+     - 100.0%
+   * - idle (``+test=idle``)
+     - 19.49
+     - 7.71
+     - 27.20
+     - 13.3%
+   * - partial load (``+test=partial``)
+     - 63.66
+     - 7.70
+     - 71.36
+     - 34.9%
+
+.. end figures power
+
+Refreshing the figures
+----------------------
+
+The tables in this guide are written by ``scripts/handoff_figures.sh``, which measures the clocks
+and scan chains with ``flow/common/handoff_figures.tcl``, reads the pins from the final DEF, the
+grid from the settings, the blockages from the hand-off abstracts, the drop from each level's
+sign-off run and the power from the hand-off's power figures. After a new layout, run::
+
+   make handoff-figures HANDOFF_RUNS='cem_tile=r06 cem_top=r10'
+
+with the runs that made the final databases. It runs ``make handoff`` and ``make handoff-power``
+first where they are out of date, and rewrites each table between its markers in this file. The drop
+is taken only from a sign-off run made on the same DEF, and the table says so where there is none.
+
+Where a level's final database has moved on since the run you want to describe,
+``HANDOFF_TILE_LAYOUT`` and ``HANDOFF_TOP_LAYOUT`` name another database or DEF of it,
+``HANDOFF_TILE_BUILD`` the folder of the tile views that the top is timed with, and
+``HANDOFF_POWER_FROM`` a finished run of the power check, and the tables then name those files.
