@@ -72,8 +72,8 @@ recorded run that covers each finding, and says open where that run has not been
      - The core's response status resets to aborted, so such a transfer ends with STATUS 1. The specification states that DATA then holds the written value for a write and is undefined for a read.
      - +test=resets (core resets starting in ring cycles 1 and 2 of a transfer, which end with STATUS 1)
 
-Power of the three workloads is measured by the project's power check (r07). The tile's whole
-sign-off passes (r06); the top's is recorded in r08.
+Power of the three workloads is measured by the project's power check (r07, r12). Both levels'
+whole sign-offs pass (r13).
 
 The review also worked through these cases and found them sound: the term and sum widths, the
 symbol reach of every tap within the held words, history addresses that never meet for D of 4 to 60,
@@ -83,3 +83,100 @@ alone in each phase of the handshake, the macro column against the pair pitch, t
 east-edge pins and buffers, the input, output and macro-read paths at the slow corner, hold on the
 macro reads, the idle, partial-load and gating estimates, the IR-drop split, and the sign-off run's
 time and memory.
+
+Closure review
+--------------
+
+A reading of the signed-off design of r06 and r09 found the cases C1 to C7. Each was fixed or
+answered as the table says, and both levels were signed off again at the outline goals (r13).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - C1
+     - The sign-off power averaged the whole workload run, reset and ring configuration included, and the tile's was taken on lane 0, which has no north neighbour: 10.09 mW a tile against about 24 mW at full load, so the static drop was judged at well under full-load current.
+     - high
+     - Both levels take power over the workload's steady window (``load_start_ns`` to ``load_end_ns``), and the tile is measured on lane 3. The drop passed at full load without a change, because its worst point lies in a history regfile's own grid. After the strip change of C2 it rose to 2.02 % at the top, and the M6 straps over the regfiles were doubled.
+     - r12 (tile 0.47 %, top 1.69 % on the old layouts), r13 (tile 0.52 %, top 1.60 %)
+   * - C2
+     - The top's outline was 8.6 % above the goal that the starting utilizations give (96,992 against 89,300 um2), because the west strip was 49.68 um wide.
+     - medium
+     - The tiles are stacked with 0.54 um channels and the strip is 44.496 um wide (89,260 um2). A strip at the goal's own outline (35.4 um with 4.59 um channels) overflowed at global route. See W1 to W6.
+     - r11 (both attempts), r13 (goals)
+   * - C3
+     - The partial-load ratio passed only because the second-level gate deepened the tile's tree (526 buffers) and raised full-load power, and the top's hold-buffer chains on the symbol inputs cost power in every workload.
+     - medium
+     - The tile's tree is built with room beyond the builder's routing reserve (318 buffers, 235 to 255 ps). The input port registers of both levels are clocked at the registers' mean by taps of their own, and hold repair uses the kit's delay cells (top hold cells 4,093 to 1,677).
+     - r12
+   * - C4
+     - Eight mutants survived (tile 8, 103, 108, 116; top 11, 13, 92, 95), reset terms and enables among them.
+     - medium
+     - Tile 103 is caught by a bypass entry on invalid words in the edges run. The other seven change no output under inputs that the specification allows, for the reasons recorded; mutant 8 is the decode for a shift of 2, and its mismatch needs a shift of 6, which the loader clamps.
+     - r10
+   * - C5
+     - The flow had no ECO stage, although the deliverable lists ECO scripts.
+     - medium
+     - Each level's routed database goes through an ECO stage that repairs on extracted wires where a margin is missed, routes the change incrementally and writes the database that the final stage reads. ``make signoff`` runs it.
+     - r12 (tile: 512 hold cells at 7.0 ps against the 10 ps margin), r13
+   * - C6
+     - The run records did not list the worst paths, and the run table did not name the commit of each run.
+     - low
+     - Each sign-off record lists the five worst setup and hold paths per mode and corner (``scripts/worst_paths.py``), and the run table names the commit.
+     - r13
+   * - C7
+     - The specification called the top's floorplan planned, left targets "to be measured" and gave the top as 12,000 cells against 7,839 measured.
+     - low
+     - The specification names the runs behind its figures and gives the top's measured size.
+     - specification, sections Floorplan and Targets
+
+Strip plan review
+-----------------
+
+The plan for the narrower strip was read, before its first layout run, against the requirements
+and the plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - W1
+     - Two attempts removed the east band's port buffers, so 1,608 code and valid outputs would leave a tile pin with no buffer, which sign-off's electrical check refuses, and no later repair could put one back.
+     - high
+     - The attempt without a band was dropped, and the short-channel attempt keeps the 3.0 um band and narrows the strip instead (C', 44.496 um).
+     - r11, r13 (electrical)
+   * - W2
+     - The plan counted the bypass over the tiles once for each inner memory. Both inner memories' bypasses use the same channel's 220 tracks, so the goal's outline needs 2,240 nets on 2,094 tracks (107 %).
+     - medium
+     - None in the plan: the attempt was run to show it, and overflowed where the count said.
+     - r11 (A)
+   * - W3
+     - In the goal's outline at least 702 nets have a pin in the 2.2 um gap beside each profile memory, against 675 tracks after the router's reserve.
+     - medium
+     - Only a tile with its west pins moved off the memories' spans could meet it. That needs a tile rebuild and was not tried.
+     - r11 (A)
+   * - W4
+     - The plan's strip of 35.448 um is off the 0.432 um grid that its own setting gives.
+     - low
+     - The figures use 35.424 um (164.376 um wide with the die rounded to whole sites).
+     - r11
+   * - W5
+     - Fences sized at 60 % exceed the top logic's 52 % starting figure, and repair and clock buffers cannot enter an exclusive fence.
+     - low
+     - Fences are inclusive and sized at 52 %.
+     - r11
+   * - W6
+     - The global-route runs that chose the outline used a script outside the repository.
+     - low
+     - The top's global route is a stage of its own (``make top-global-route``), which the attempts ran.
+     - r11

@@ -834,18 +834,23 @@ outputs on its east edge (about 0.32 um), both far wider than the M4 and M6 trac
 Stack and die
 ~~~~~~~~~~~~~
 
-The eight tiles stack north to south in lane order, 253 rows (68.31 um) apart, which leaves channels
-of 4.59 um between them. With a margin of 0.54 um to the north and south edges the die is
-8 x 63.72 + 7 x 4.59 + 2 x 0.54 = 542.97 um high (r08). The tiles' east edges sit 3 um inside
-the die's east edge, and that band holds one row of output buffers, one for each top output port.
-The strip, the 125.928 um tiles and the 3 um band, rounded up to a whole site, make the die
-178.632 um wide (r08).
+The eight tiles stack north to south in lane order, 238 rows (64.26 um) apart, which leaves channels
+of 0.54 um between them, one halo wide. With a margin of 0.54 um to the north and south edges the die
+is 8 x 63.72 + 7 x 0.54 + 2 x 0.54 = 514.62 um high. The tiles' east edges sit 3 um inside the die's
+east edge, and that band holds one row of output buffers, one for each top output port. The
+44.496 um strip, the 125.928 um tiles and the 3 um band, rounded up to a whole site, make the die
+173.448 um wide, 89,260 um2 against the outline goal of 89,300 um2 (r11, r13).
+
+Channels of 4.59 um (r08, a die of 178.632 x 542.97 um) carried about 60 nets east to west, which
+now route over the tiles on M7. With those channels the goal's outline leaves a strip of 35.4 um,
+one profile memory with its halo and 1.1 um beside it, and its global route overflowed (r11).
 
 Top's own logic
 ~~~~~~~~~~~~~~~
 
-The top's own logic is 7,839 cells in synthesis (r08), against the 12,000 first estimated. Placement
-adds port buffers, hold buffers and the clock tree.
+The top's own logic is 7,833 cells in synthesis (r13), against the 12,000 first estimated. It was
+7,839 on the earlier tile's timing views (r08). Placement adds port buffers, hold buffers and the
+clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -854,36 +859,36 @@ adds port buffers, hold buffers and the clock tree.
      - Value
      - Run
    * - top's own cells after synthesis, tiles and memories aside
-     - 7,839, of which 3,013 flops and 71 clock gates, 1,238.5 um2
-     - r08
-   * - placed top cells
-     - 18,642, of which 406 clock buffers
-     - r08
+     - 7,833, of which 3,013 flops and 71 clock gates, 1,238.2 um2
+     - r13
+   * - top cells in the final netlist
+     - 15,988, of which 375 clock buffers and 1,677 hold cells
+     - r13
    * - cell area of the top's own cells after routing
-     - 2,340.4 um2
-     - r09
+     - 2,134.4 um2
+     - r13
    * - setup and hold slack at sign-off
-     - +133.6 ps and +16.1 ps
-     - r09
+     - +138.5 ps and +10.1 ps
+     - r13
 
 West strip
 ~~~~~~~~~~
 
 The strip along the west edge holds the macros and the top's own logic. The macros form one column
-against the west edge, mirrored so that their pins face east. The history memory of lane 2k is level
-with the top of its tile, that of lane 2k+1 level with the bottom of its tile, and the pair's profile
-memory is centred on the channel between the two tiles. Each pair thus takes 28 + 46.8 + 28 =
-102.8 um of the 132.03 um spanned by its two tiles and their channel. The top's logic fills the rows
-beside the history memories and a column between the macros and the tiles, which holds the feeders,
-the history pointers and the loader. The input registers sit at their lane's rows.
+against the west edge with their pins facing east. The history memory of lane 2k is level with the
+top of its tile, that of lane 2k+1 level with the bottom of its tile, and the pair's profile memory
+is centred on the channel between the two tiles. The profile memories of pairs 0 and 1 are mirrored
+(MY), and those of pairs 2 and 3 are turned R180, so that every read data bus leaves toward the
+config block between the inner pairs. The config block, the ring and the core reset synchronizer
+are fenced there, at 52 %. The other logic fills the 9.1 um column between the macros and the tiles
+and the rows beside the history memories, where the placer puts it.
 
-The top's logic is estimated at 12,000 cells, or 1,920 um2. With the macros' 8,097 um2, a strip
-filled to 52 % would be about 19,260 um2, or about 35.5 um over 542.97 um. The profile memory's width
-of 33.25 um with its 1.08 um halo and a 15 um column of logic beside it set the strip at 49.680 um,
-where it is 37.4 % full after placement (r08). With a 5 um column, 1,347 nets had to pass the
-profile memory of lanes 4 and 5 on 1,570 tracks, and the global route's detours cost 500 ps of
-setup, so the column was widened. The strip's utilization is therefore set by routing, not by area,
-and stays below the 52 % starting figure.
+About 1,100 nets pass each inner profile memory at its config side: 256 write data to the far
+memory, 256 read data back, the memory's own 256 read data, 151 profile bits for both tiles of the
+pair, about 100 neighbour symbol bits and the loader's nets (r11). They route over the memory on M5
+and M7 and in the column beside it, which sets the strip at 44.496 um. The strip is 44.1 % full
+with its memories (``make check-utilization``, r13), below the 52 % starting figure, because its
+width is set by these nets and not by area.
 
 Pins
 ~~~~
@@ -921,14 +926,35 @@ add. The tile's limit is 1.0 % and the top's is 2.0 %, 7 mV and 14 mV of the typ
    * - each history memory (64 x 64)
      - 2 mW, 16 mW for eight
    * - each tile, at its supply pins
-     - that tile's own full-load power from its own sign-off run, to be measured
+     - that tile's own full-load power from its own sign-off run, 23.62 mW on lane 3 (r13)
    * - the top's own cells
-     - from the top's full-load workload, to be measured
+     - from the top's full-load workload, over the same window (r13)
 
 The tiles hold most of the cells, so the top's analysis must draw their current through its grid.
 The sign-off command loads each hardened block's supply pins with that block's own run's power by
-default, which covers this. The top's sign-off did so, with 160.0 mW of macro power from the tiles'
-own runs and the memories (r09).
+default, which covers this. Both levels take power over the full-load workload's steady window,
+6,214 to 7,156 ns (``load_start_ns`` to ``load_end_ns``), and the tile is measured on lane 3, which
+has both neighbours. The worst drop at the top lies in the north history memory's own grid, so the
+M6 straps over the history memories are twice as close as over the profile memories.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power over the window
+     - Static drop
+     - Limit
+     - Run
+   * - tile
+     - 23.62 mW
+     - 0.52 %, 3.6 mV
+     - 1.0 %
+     - r13
+   * - top, tiles and memories included
+     - 278.1 mW, 268.2 of it in the tiles and memories
+     - 1.60 %, 11.2 mV
+     - 2.0 %
+     - r13
 
 Targets
 -------
@@ -959,15 +985,15 @@ Targets
    * - idle power
      - at most 15 % of full-load standard-cell power
      - power with the activity of +test=idle
-     - 13.3 %, 27.20 of 204.72 mW (r07)
+     - 12.1 %, 23.52 of 193.62 mW (r12)
    * - partial-load power
      - at most 35 % of full-load standard-cell power
      - power with the activity of +test=partial
-     - 34.9 %, 71.36 of 204.72 mW (r07), a margin of 0.1 point
+     - 34.0 %, 65.85 of 193.62 mW (r12)
    * - static IR drop
      - 1.0 % tile, 2.0 % top
      - static analysis in each level's sign-off
-     - tile 0.24 % (r06), top 1.69 % with the tiles' current (r09)
+     - tile 0.52 %, top 1.60 % at full load with the tiles' current (r13)
 
 Synthesis uses RVT and LVT cells first and adds SLVT cells only where timing needs them.
 

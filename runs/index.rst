@@ -1,7 +1,9 @@
 Runs
 ====
 
-Each row is one run of the flow or of sign-off that decided something. Slacks are at the slow
+Each row is one run of the flow or of sign-off that decided something. The commit is the one whose
+files the run read. Runs r01 to r09 were made on files that were committed with or just before
+their record, and the commit named is the first that holds those files. Slacks are at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainty, in ps. A record of each
 row, with the report lines behind it, is in the file named in the last column.
 
@@ -17,6 +19,7 @@ row, with the report lines behind it, is in the file named in the last column.
      - Overflow
      - DRC
      - Cell area (um2)
+     - Commit
      - Record
    * - r01
      - cem_tile
@@ -27,6 +30,7 @@ row, with the report lines behind it, is in the file named in the last column.
      - 
      - 
      - 3,892 to 4,830
+     - 36b718c
      - r01_tile_synthesis.rst
    * - r02
      - cem_tile
@@ -37,6 +41,7 @@ row, with the report lines behind it, is in the file named in the last column.
      - 
      - 
      - 4,693.7
+     - 36b718c
      - r02_tile_placement.rst
    * - r03
      - cem_top
@@ -47,6 +52,7 @@ row, with the report lines behind it, is in the file named in the last column.
      - 
      - 
      - 1,238.2 (synthesis, top's own cells)
+     - 5cd1079
      - r03_top_placement.rst
    * - r04
      - both
@@ -57,6 +63,7 @@ row, with the report lines behind it, is in the file named in the last column.
      - 
      - 
      - 
+     - f8964fa
      - r04_function.rst
    * - r05
      - cem_tile
@@ -67,6 +74,7 @@ row, with the report lines behind it, is in the file named in the last column.
      - 0
      - 0
      - 4,922.3
+     - 25cab37
      - r05_tile_route.rst
    * - r06
      - cem_tile
@@ -77,6 +85,7 @@ row, with the report lines behind it, is in the file named in the last column.
      - 0
      - 0
      - 5,079.9
+     - ec34701
      - r06_tile_signoff.rst
    * - r07
      - both
@@ -87,6 +96,7 @@ row, with the report lines behind it, is in the file named in the last column.
      - 
      - 
      - 
+     - c2d8052
      - r07_power.rst
    * - r08
      - cem_top
@@ -97,6 +107,7 @@ row, with the report lines behind it, is in the file named in the last column.
      - 0
      - 0
      - 1,238.5 (synthesis, top's own cells)
+     - 82b4aa4
      - r08_top_route.rst
    * - r09
      - cem_top
@@ -107,4 +118,49 @@ row, with the report lines behind it, is in the file named in the last column.
      - 0
      - 0
      - 2,340.4 (top's own cells)
+     - 0550813
      - r09_top_signoff.rst
+   * - r10
+     - both
+     - sign-off design, bench, coverage and mutants; survivors repeated
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 3ce6425
+     - r10_mutants.rst
+   * - r11
+     - cem_top
+     - two strip outlines to global route, the chosen one routed
+     - +84.3 (global route, repaired)
+     - 0
+     - -20.6 FF (before the routed repair)
+     - 0 (A overflowed)
+     - 0
+     - 
+     - 5648e79
+     - r11_top_strip.rst
+   * - r12
+     - both
+     - clock tree trials, hold cells, power of three workloads
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4,950.0 (tile)
+     - 672ea20
+     - r12_clock_hold_power.rst
+   * - r13
+     - both
+     - whole sign-off of both levels, SIGNOFF PASS
+     - tile +21.0, top +138.5
+     - 0
+     - tile +12.6, top +10.1
+     - 0
+     - 0
+     - 4,950.0 (tile), 2,134.4 (top's own cells)
+     - 53de537 (tile), 672ea20 (top)
+     - r13_signoff.rst

@@ -3,32 +3,32 @@ cem_tile,bench_lane_gbaud,26.5675
 cem_tile,bench_latency_cycles,7
 cem_tile,bench_load_end_ns,7156
 cem_tile,bench_load_start_ns,6214
-cem_tile,cell_area_um2,5079.91
+cem_tile,cell_area_um2,4950.01
 cem_tile,core_area_um2,7820.48
 cem_tile,die_area_um2,8024.13
 cem_tile,excepted_endpoints,8
 cem_tile,exceptions,4
-cem_tile,hold_slack_ns,0.012562
+cem_tile,hold_slack_ns,0.012575
 cem_tile,period_ns,0.941
-cem_tile,power_mw,10.0945
-cem_tile,setup_slack_ns,0.015208
+cem_tile,power_mw,23.6199
+cem_tile,setup_slack_ns,0.021005
 cem_tile,synth_cells,27565
 cem_tile,timed_endpoints,17680
-cem_tile,wire_length_um,250154
+cem_tile,wire_length_um,248671
 cem_top,bench_lane_gbaud,26.5675
 cem_top,bench_latency_cycles,7
 cem_top,bench_load_end_ns,7156
 cem_top,bench_load_start_ns,6214
-cem_top,cell_area_um2,2340.35
-cem_top,core_area_um2,96991.8
-cem_top,die_area_um2,96991.8
+cem_top,cell_area_um2,2134.4
+cem_top,core_area_um2,89259.8
+cem_top,die_area_um2,89259.8
 cem_top,excepted_endpoints,2180
 cem_top,exceptions,16
-cem_top,hold_slack_ns,0.016076
+cem_top,hold_slack_ns,0.010061
 cem_top,max_delays_ns,0.941
 cem_top,period_ns,0.941
-cem_top,power_mw,169.297
-cem_top,setup_slack_ns,0.133578
-cem_top,synth_cells,7839
+cem_top,power_mw,278.099
+cem_top,setup_slack_ns,0.13852
+cem_top,synth_cells,7833
 cem_top,timed_endpoints,24184
-cem_top,wire_length_um,549621
+cem_top,wire_length_um,522853
