@@ -74,7 +74,7 @@ edge. Pins are on M4, and on M6 where a memory stands behind the west edge.
 
 .. begin figures pins
 
-Measured on the final DEF of run r09 (build/handoff_work/r09_top/cem_top.def, 2026-12-23 02:30 UTC). The die is 178.632 by 542.97 um.
+Measured on the final DEF of run r13 (build/cem_top/final/cem_top.def, 2026-12-23 05:31 UTC). The die is 173.448 by 514.62 um.
 
 .. list-table::
    :header-rows: 1
@@ -87,92 +87,92 @@ Measured on the final DEF of run r09 (build/handoff_work/r09_top/cem_top.def, 20
      - Tile rows (um)
    * - lane 0 symbols: ``sym_valid[0]``, ``sym_data[49:0]``, ``scan_in`` and ``scan_out[3:0]``
      - west
-     - 481.616
-     - 541.328
+     - 458.832
+     - 512.976
      - M6, M4
-     - 478.752 to 542.472
+     - 450.384 to 514.104
    * - lane 0 codes: ``dac_valid[0]``, ``dac_code[199:0]``
      - east
-     - 479.436
-     - 541.788
+     - 451.068
+     - 513.420
      - M4
-     - 478.752 to 542.472
+     - 450.384 to 514.104
    * - lane 1 symbols: ``sym_valid[1]``, ``sym_data[99:50]``, ``scan_in`` and ``scan_out[7:4]``
      - west
-     - 413.264
-     - 472.976
+     - 388.944
+     - 441.552
      - M6, M4
-     - 410.400 to 474.120
+     - 386.112 to 449.832
    * - lane 1 codes: ``dac_valid[1]``, ``dac_code[399:200]``
      - east
-     - 411.084
-     - 473.436
+     - 386.796
+     - 449.148
      - M4
-     - 410.400 to 474.120
+     - 386.112 to 449.832
    * - lane 2 symbols: ``sym_valid[2]``, ``sym_data[149:100]``, ``scan_in`` and ``scan_out[11:8]``
      - west
-     - 344.912
-     - 404.688
+     - 330.320
+     - 384.464
      - M4, M6
-     - 342.096 to 405.816
+     - 321.840 to 385.560
    * - lane 2 codes: ``dac_valid[2]``, ``dac_code[599:400]``
      - east
-     - 342.780
-     - 405.132
+     - 322.524
+     - 384.876
      - M4
-     - 342.096 to 405.816
+     - 321.840 to 385.560
    * - lane 3 symbols: ``sym_valid[3]``, ``sym_data[199:150]``, ``scan_in`` and ``scan_out[15:12]``
      - west
-     - 276.624
-     - 336.400
+     - 260.432
+     - 313.040
      - M6, M4
-     - 273.792 to 337.512
+     - 257.616 to 321.336
    * - lane 3 codes: ``dac_valid[3]``, ``dac_code[799:600]``
      - east
-     - 274.476
-     - 336.828
+     - 258.300
+     - 320.652
      - M4
-     - 273.792 to 337.512
+     - 257.616 to 321.336
    * - lane 4 symbols: ``sym_valid[4]``, ``sym_data[249:200]``, ``scan_in`` and ``scan_out[19:16]``
      - west
-     - 208.336
-     - 268.112
+     - 201.808
+     - 255.952
      - M6, M4
-     - 205.488 to 269.208
+     - 193.344 to 257.064
    * - lane 4 codes: ``dac_valid[4]``, ``dac_code[999:800]``
      - east
-     - 206.172
-     - 268.524
+     - 194.028
+     - 256.380
      - M4
-     - 205.488 to 269.208
+     - 193.344 to 257.064
    * - lane 5 symbols: ``sym_valid[5]``, ``sym_data[299:250]``, ``scan_in`` and ``scan_out[23:20]``
      - west
-     - 140.048
-     - 199.760
+     - 131.920
+     - 184.528
      - M6, M4
-     - 137.184 to 200.904
+     - 129.072 to 192.792
    * - lane 5 codes: ``dac_valid[5]``, ``dac_code[1199:1000]``
      - east
-     - 137.868
-     - 200.220
+     - 129.756
+     - 192.108
      - M4
-     - 137.184 to 200.904
+     - 129.072 to 192.792
    * - lane 6 symbols: ``sym_valid[6]``, ``sym_data[349:300]``, ``scan_in`` and ``scan_out[27:24]``
      - west
-     - 71.696
-     - 131.472
+     - 73.232
+     - 127.376
      - M6, M4
-     - 68.880 to 132.600
+     - 64.800 to 128.520
    * - lane 6 codes: ``dac_valid[6]``, ``dac_code[1399:1200]``
      - east
-     - 69.564
-     - 131.916
+     - 65.484
+     - 127.836
      - M4
-     - 68.880 to 132.600
+     - 64.800 to 128.520
    * - lane 7 symbols: ``sym_valid[7]``, ``sym_data[399:350]``, ``scan_in`` and ``scan_out[31:28]``
      - west
      - 3.408
-     - 63.184
+     - 56.016
      - M6, M4
      - 0.576 to 64.296
    * - lane 7 codes: ``dac_valid[7]``, ``dac_code[1599:1400]``
@@ -183,80 +183,80 @@ Measured on the final DEF of run r09 (build/handoff_work/r09_top/cem_top.def, 20
      - 0.576 to 64.296
    * - ``clk_core``
      - west
-     - 271.500
-     - 271.500
-     - M4
+     - 257.296
+     - 257.296
+     - M6
      -
    * - ``clk_ring``
      - west
-     - 271.980
-     - 271.980
-     - M4
+     - 257.808
+     - 257.808
+     - M6
      -
    * - ``ring_in``
      - west
-     - 270.540
-     - 270.540
-     - M4
+     - 256.336
+     - 256.336
+     - M6
      -
    * - ``ring_out``
      - west
-     - 273.424
-     - 273.424
+     - 259.216
+     - 259.216
      - M6
      -
    * - ``ring_shift``
      - west
-     - 272.940
-     - 272.940
-     - M4
+     - 258.768
+     - 258.768
+     - M6
      -
    * - ``ring_update``
      - west
-     - 270.060
-     - 270.060
-     - M4
+     - 255.888
+     - 255.888
+     - M6
      -
    * - ``rst_core_n``
      - west
-     - 271.020
-     - 271.020
-     - M4
+     - 257.360
+     - 257.360
+     - M6
      -
    * - ``rst_ring_n``
      - west
-     - 272.460
-     - 272.460
-     - M4
+     - 257.872
+     - 257.872
+     - M6
      -
    * - ``scan_en``
      - west
-     - 269.584
-     - 269.584
+     - 255.376
+     - 255.376
      - M6
      -
    * - ``scan_in[32]``
      - west
-     - 273.872
-     - 273.872
+     - 259.728
+     - 259.728
      - M6
      -
    * - ``scan_in[33]``
      - west
-     - 269.392
-     - 269.392
+     - 254.928
+     - 254.928
      - M6
      -
    * - ``scan_out[32]``
      - west
-     - 274.064
-     - 274.064
+     - 260.176
+     - 260.176
      - M6
      -
    * - ``scan_out[33]``
      - west
-     - 268.496
-     - 268.496
+     - 254.544
+     - 254.544
      - M6
      -
 
@@ -281,7 +281,7 @@ sinks.
 .. begin figures clocks
 
 Measured with the layout tool on the final databases, one corner a session, on extracted wires and without OCV
-derates. The top's figures are from run r09 (build/handoff_work/r09_top/cem_top.odb, 2026-12-23 02:30 UTC), the tile's from run r06 (build/handoff_work/r06_tile/cem_tile.def, 2026-12-23 01:20 UTC).
+derates. The top's figures are from run r13 (build/cem_top/final/cem_top.odb, 2026-12-23 05:31 UTC), the tile's from run r13 (build/cem_tile/final/cem_tile.odb, 2026-12-23 05:02 UTC).
 
 .. list-table::
    :header-rows: 1
@@ -298,122 +298,122 @@ derates. The top's figures are from run r09 (build/handoff_work/r09_top/cem_top.
      - registers of the top
      - SS
      - 2736
-     - 477.0
-     - 492.1
-     - 519.7
-     - 42.7
+     - 448.3
+     - 474.4
+     - 495.7
+     - 47.4
    * - ``clk_core``
      - registers of the top
      - TT
      - 2736
-     - 338.6
-     - 346.8
-     - 366.5
-     - 27.9
+     - 319.4
+     - 340.8
+     - 359.0
+     - 39.6
    * - ``clk_core``
      - registers of the top
      - FF
      - 2736
-     - 255.9
+     - 247.0
      - 264.8
-     - 279.8
-     - 23.9
+     - 281.0
+     - 34.0
    * - ``clk_core``
      - registers in the tiles
      - SS
      - 34408
-     - 534.0
-     - 571.0
-     - 595.2
-     - 61.2
+     - 487.3
+     - 529.0
+     - 564.0
+     - 76.7
    * - ``clk_core``
      - registers in the tiles
      - TT
      - 34408
-     - 378.5
-     - 401.5
-     - 420.7
-     - 42.1
+     - 351.6
+     - 380.7
+     - 402.1
+     - 50.6
    * - ``clk_core``
      - registers in the tiles
      - FF
      - 34408
-     - 288.6
-     - 305.7
-     - 324.0
-     - 35.4
+     - 274.0
+     - 296.6
+     - 311.4
+     - 37.4
    * - ``clk_core``
      - tile clock pins
      - SS
      - 8
-     - 244.0
-     - 264.5
-     - 274.9
-     - 30.9
+     - 277.2
+     - 291.1
+     - 308.7
+     - 31.5
    * - ``clk_core``
      - tile clock pins
      - TT
      - 8
-     - 178.2
-     - 190.1
-     - 199.8
-     - 21.6
+     - 203.2
+     - 212.4
+     - 221.8
+     - 18.6
    * - ``clk_core``
      - tile clock pins
      - FF
      - 8
-     - 139.1
-     - 147.7
-     - 156.8
-     - 17.7
+     - 160.5
+     - 167.2
+     - 172.2
+     - 11.7
    * - ``clk_core``
      - memory clock pins
      - SS
      - 12
-     - 406.5
-     - 430.2
-     - 454.0
-     - 47.5
+     - 386.4
+     - 410.4
+     - 446.4
+     - 60.0
    * - ``clk_core``
      - memory clock pins
      - TT
      - 12
-     - 286.8
-     - 300.8
-     - 316.6
-     - 29.8
+     - 272.5
+     - 293.7
+     - 319.7
+     - 47.2
    * - ``clk_core``
      - memory clock pins
      - FF
      - 12
-     - 219.4
-     - 228.2
-     - 239.7
-     - 20.3
+     - 208.3
+     - 227.5
+     - 248.1
+     - 39.8
    * - ``clk_ring``
      - registers of the top
      - SS
      - 277
-     - 159.3
-     - 163.9
-     - 166.2
-     - 6.9
+     - 169.5
+     - 172.0
+     - 175.8
+     - 6.3
    * - ``clk_ring``
      - registers of the top
      - TT
      - 277
-     - 109.2
      - 112.7
-     - 115.3
-     - 6.1
+     - 115.7
+     - 119.2
+     - 6.5
    * - ``clk_ring``
      - registers of the top
      - FF
      - 277
-     - 80.1
-     - 84.5
-     - 87.3
-     - 7.1
+     - 81.5
+     - 84.6
+     - 87.6
+     - 6.1
 
 Inside each tile, from its own clock pin:
 
@@ -432,26 +432,26 @@ Inside each tile, from its own clock pin:
      - registers
      - SS
      - 4301
-     - 290.0
-     - 306.5
-     - 320.3
-     - 30.3
+     - 210.1
+     - 237.9
+     - 255.3
+     - 45.2
    * - ``clk_core``
      - registers
      - TT
      - 4301
-     - 200.3
-     - 211.4
-     - 220.8
-     - 20.5
+     - 148.3
+     - 168.3
+     - 180.3
+     - 32.0
    * - ``clk_core``
      - registers
      - FF
      - 4301
-     - 149.5
-     - 158.0
-     - 167.2
-     - 17.8
+     - 113.5
+     - 129.4
+     - 139.2
+     - 25.7
 
 .. end figures clocks
 
@@ -481,7 +481,7 @@ committed constraints do, and each file's header says by how much at most.
 
 .. begin figures budgets
 
-From the hand-off constraints of run r09 (build/handoff_work/r09_top/cem_top.odb, 2026-12-23 02:30 UTC), functional mode (``cem_top.func.sdc``):
+From the hand-off constraints of run r13 (build/cem_top/final/cem_top.odb, 2026-12-23 05:31 UTC), functional mode (``cem_top.func.sdc``):
 
 .. list-table::
    :header-rows: 1
@@ -496,67 +496,67 @@ From the hand-off constraints of run r09 (build/handoff_work/r09_top/cem_top.odb
      - input
      - ``clk_core``
      - 420, 0
-     - 935.8
-     - 241.9
+     - 918.0
+     - 239.9
    * - ``dac_valid[*] dac_code[*]``
      - output
      - ``clk_core``
      - 330, 0
-     - -117.8
-     - -277.8
+     - -96.9
+     - -278.4
    * - ``ring_in ring_shift ring_update``
      - input
      - ``clk_ring``
      - 5000, 0
-     - 5172.5
-     - 74.2
+     - 5180.4
+     - 75.2
    * - ``ring_out``
      - output
      - ``clk_ring``
      - 5000, 0
-     - 4858.5
-     - -88.8
+     - 4849.2
+     - -89.1
    * - ``scan_in[32:0]``
      - input
      - ``clk_core``
      - 1500, 0
-     - 2015.8
-     - 241.9
+     - 1998.0
+     - 239.9
    * - ``scan_out[32:0]``
      - output
      - ``clk_core``
      - 1500, 0
-     - 1052.2
-     - -277.8
+     - 1073.1
+     - -278.4
    * - ``scan_in[33]``
      - input
      - ``clk_ring``
      - 1500, 0
-     - 1672.5
-     - 74.2
+     - 1680.4
+     - 75.2
    * - ``scan_out[33]``
      - output
      - ``clk_ring``
      - 1500, 0
-     - 1358.5
-     - -88.8
+     - 1349.2
+     - -89.1
    * - ``rst_core_n``
      - input
      - ``clk_core``
      - 0, 0
-     - 515.8
-     - 241.9
+     - 498.0
+     - 239.9
    * - ``rst_ring_n``
      - input
      - ``clk_ring``
      - 0, 0
-     - 172.5
-     - 74.2
+     - 180.4
+     - 75.2
 
-``clk_core`` reaches the reference register ``u_feeder.gen_lane[5].own_copy[5]$_DFF_P_/CLK`` at 447.8 to 515.8 ps at SS and at 241.9 to 277.8 ps at FF, early to late.
-``clk_ring`` reaches the reference register ``u_ring.command_data[240]$_DFF_P_/CLK`` at 141.5 to 172.5 ps at SS and at 74.2 to 88.8 ps at FF, early to late.
+``clk_core`` reaches the reference register ``u_config.transfer_data[202]$_DFF_P_/CLK`` at 426.9 to 498.0 ps at SS and at 239.9 to 278.4 ps at FF, early to late.
+``clk_ring`` reaches the reference register ``u_ring.command_data[177]$_DFF_P_/CLK`` at 150.8 to 180.4 ps at SS and at 75.2 to 89.1 ps at FF, early to late.
 
-From the tile's hand-off constraints of run r06 (build/handoff_work/r06_tile/cem_tile.def, 2026-12-23 01:20 UTC), which give the budgets that the top meets at each tile:
+From the tile's hand-off constraints of run r13 (build/cem_tile/final/cem_tile.odb, 2026-12-23 05:02 UTC), which give the budgets that the top meets at each tile:
 
 .. list-table::
    :header-rows: 1
@@ -571,46 +571,46 @@ From the tile's hand-off constraints of run r06 (build/handoff_work/r06_tile/cem
      - input
      - ``clk_core``
      - 250, 0
-     - 572.8
-     - 141.1
+     - 500.4
+     - 115.3
    * - ``hist_data[*]``
      - input
      - ``clk_core``
      - 400, 0
-     - 722.8
-     - 141.1
+     - 650.4
+     - 115.3
    * - ``prof_data[*] prof_load ctl_bypass``
      - input
      - ``clk_core``
      - 300, 0
-     - 622.8
-     - 141.1
+     - 550.4
+     - 115.3
    * - ``rst_core_n``
      - input
      - ``clk_core``
      - 300, 0
-     - 622.8
-     - 141.1
+     - 550.4
+     - 115.3
    * - ``dac_valid dac_code[*]``
      - output
      - ``clk_core``
      - 400, 0
-     - 129.4
-     - -166.3
+     - 191.5
+     - -136.0
    * - ``scan_in[*]``
      - input
      - ``clk_core``
      - 2000, 0
-     - 2322.8
-     - 141.1
+     - 2250.4
+     - 115.3
    * - ``scan_out[*]``
      - output
      - ``clk_core``
      - 2000, 0
-     - 1729.4
-     - -166.3
+     - 1791.5
+     - -136.0
 
-``clk_core`` reaches the reference register ``u_operands.tap_register[4].held[52]$_DFF_P_/CLK`` at 270.6 to 322.8 ps at SS and at 141.1 to 166.3 ps at FF, early to late.
+``clk_core`` reaches the reference register slice[21].``u_slice.u_tree.held[40]$_DFF_P_/CLK`` at 208.5 to 250.4 ps at SS and at 115.3 to 136.0 ps at FF, early to late.
 
 .. end figures budgets
 
@@ -687,8 +687,8 @@ from M7.
 
 .. begin figures grid
 
-From flow/top/settings.tcl and flow/tile/settings.tcl, with the M9 pins counted in the final DEF of run r09 (build/handoff_work/r09_top/cem_top.odb, 2026-12-23 02:30 UTC):
-16 VDD straps from x = 7.400 um and 17 VSS straps from x = 4.200 um, each running the whole
+From flow/top/settings.tcl and flow/tile/settings.tcl, with the M9 pins counted in the final DEF of run r13 (build/cem_top/final/cem_top.odb, 2026-12-23 05:31 UTC):
+16 VDD straps from x = 7.400 um and 16 VSS straps from x = 4.200 um, each running the whole
 height of the die.
 
 .. list-table::
@@ -733,7 +733,7 @@ it as 1.0% inside the tile and 2.0% in the top, because the two drops add. That 
 load with the memories' power estimated (1 mW for each profile memory, 2 mW for each history
 memory) and with the supply ideal at the M9 pins. What the measured drops leave unused is not
 allotted to you, so agree any use of it with the block's owners first. The tile's drop was within
-its 1.0% in its passing sign-off (r06).
+its 1.0% in its passing sign-off (r13).
 
 .. begin figures drop
 
@@ -746,15 +746,17 @@ its 1.0% in its passing sign-off (r06).
      - VSS drop
      - Share of the 3%
    * - ``cem_tile``
-     - no sign-off results of this layout in build/signoff/cem_tile
-     -
-     -
+     - sign-off of r13 (build/signoff/cem_tile, 2026-12-23 05:47 UTC)
+     - 0.50%
+     - 0.52%
      - 1.0%
    * - ``cem_top``
-     - sign-off of r09 (build/signoff/cem_top, 2026-12-23 02:41 UTC)
-     - 1.69%
-     - 1.57%
+     - sign-off of r13 (build/signoff/cem_top, 2026-12-23 06:03 UTC)
+     - 1.60%
+     - 1.30%
      - 2.0%
+
+Together the two levels drop at most 2.10% on VDD and 1.82% on VSS, which leaves 0.90% and 1.18% of the 3% unused.
 
 .. end figures drop
 
@@ -770,7 +772,7 @@ that much room to a neighbour there.
 
 .. begin figures layers
 
-From the hand-off abstracts (``cem_tile.lef`` of run r06 (build/handoff_work/r06_tile/cem_tile.def, 2026-12-23 01:20 UTC), ``cem_top.lef`` of run r09 (build/handoff_work/r09_top/cem_top.odb, 2026-12-23 02:30 UTC)):
+From the hand-off abstracts (``cem_tile.lef`` of run r13 (build/cem_tile/final/cem_tile.odb, 2026-12-23 05:02 UTC), ``cem_top.lef`` of run r13 (build/cem_top/final/cem_top.odb, 2026-12-23 05:31 UTC)):
 
 .. list-table::
    :header-rows: 1
@@ -788,11 +790,11 @@ From the hand-off abstracts (``cem_tile.lef`` of run r06 (build/handoff_work/r06
      - LVTN, LVTP, RVTN, RVTP, M1, M2, M3, M4, M5, M6
      - (0, 0) to (125.928, 63.72)
    * - ``cem_top``
-     - 178.632 by 542.97
-     - M4, M6
+     - 173.448 by 514.62
+     - M6, M4
      - M6, M9, M8, M2, M1
      - LVTN, LVTP, RVTN, RVTP, M1, M2, M3, M4, M5, M6, M7, M8, M9
-     - (0, -0.027) to (178.632, 542.997)
+     - (0, -0.027) to (173.448, 514.647)
 
 .. end figures layers
 
@@ -809,7 +811,7 @@ positions hold it inverted, and ``scan_out`` repeats ``scan_in`` delayed by the 
 
 .. begin figures scan
 
-Traced on the final databases of run r06 (build/handoff_work/r06_tile/cem_tile.def, 2026-12-23 01:20 UTC) and run r09 (build/handoff_work/r09_top/cem_top.odb, 2026-12-23 02:30 UTC):
+Traced on the final databases of run r13 (build/cem_tile/final/cem_tile.odb, 2026-12-23 05:02 UTC) and run r13 (build/cem_top/final/cem_top.odb, 2026-12-23 05:31 UTC):
 
 .. list-table::
    :header-rows: 1
@@ -849,9 +851,9 @@ taps while lanes 4 to 7 are in bypass.
 
 .. begin figures power
 
-Standard-cell power at TT (0.70 V, 25 C), written by the power check of 2026-12-23 03:29 UTC on
-the final netlists of run r06 (build/handoff_work/r06_tile/cem_tile.def, 2026-12-23 01:20 UTC) and run r09 (build/handoff_work/r09_top/cem_top.odb, 2026-12-23 02:30 UTC), and taken into the hand-off by ``make handoff-power``.
-Tile: final netlist, parasitics ``build/signoff/cem_tile/parasitics/TT.spef``; top: final netlist, parasitics ``build/signoff/cem_top/parasitics/TT.spef``.
+Standard-cell power at TT (0.70 V, 25 C), written by the power check of 2026-12-23 06:32 UTC on
+the final netlists of run r13 (build/cem_tile/final/cem_tile.odb, 2026-12-23 05:02 UTC) and run r13 (build/cem_top/final/cem_top.odb, 2026-12-23 05:31 UTC), and taken into the hand-off by ``make handoff-power``.
+Tile: final netlist, parasitics ``build/handoff_work/power/tile.spef``; top: final netlist, parasitics ``build/handoff_work/power/top.spef``.
 Each run's window is workload 6194 to 7136 ns, idle 177 to 1119 ns, partial 10135 to 11077 ns.
 
 .. list-table::
@@ -863,20 +865,20 @@ Each run's window is workload 6194 to 7136 ns, idle 177 to 1119 ns, partial 1013
      - Design (mW)
      - Share of full load
    * - full load (``+test=workload``)
-     - 194.68
-     - 10.04
-     - 204.72
+     - 184.59
+     - 9.02
+     - 193.62
      - 100.0%
    * - idle (``+test=idle``)
-     - 19.49
-     - 7.71
-     - 27.20
-     - 13.3%
+     - 16.98
+     - 6.54
+     - 23.52
+     - 12.1%
    * - partial load (``+test=partial``)
-     - 63.66
-     - 7.70
-     - 71.36
-     - 34.9%
+     - 59.33
+     - 6.53
+     - 65.85
+     - 34.0%
 
 .. end figures power
 
@@ -888,7 +890,7 @@ and scan chains with ``flow/common/handoff_figures.tcl``, reads the pins from th
 grid from the settings, the blockages from the hand-off abstracts, the drop from each level's
 sign-off run and the power from the hand-off's power figures. After a new layout, run::
 
-   make handoff-figures HANDOFF_RUNS='cem_tile=r06 cem_top=r10'
+   make handoff-figures HANDOFF_RUNS='cem_tile=r13 cem_top=r13'
 
 with the runs that made the final databases. It runs ``make handoff`` and ``make handoff-power``
 first where they are out of date, and rewrites each table between its markers in this file. The drop

@@ -906,6 +906,12 @@ early by that tile's insertion delay, taken from the tile's timing view, so that
 tiles' input registers see the same edge. The macros hang on the register tree, not on a tree of
 their own. ``clk_ring`` is a small tree in the west strip.
 
+The tile clock balance then delays each tile's pin by buffers until its hold slack in and out are
+about even. At the final layout the tiles' registers arrive 55 ps after the top's own on average at
+SS (529.0 against 474.4 ps, tile pin arrival plus the tile's own insertion, r13). The feeders' paths
+into the tiles gain that time for setup, and flat timing across the hierarchy passes at both corners
+(``make check-flat-timing``, r13).
+
 Power grid and IR drop
 ----------------------
 
