@@ -164,3 +164,14 @@ row, with the report lines behind it, is in the file named in the last column.
      - 4,950.0 (tile), 2,134.4 (top's own cells)
      - 53de537 (tile), 672ea20 (top)
      - r13_signoff.rst
+   * - r14
+     - both
+     - release: clean ``make signoff`` and ``--release`` at both levels, SIGNOFF PASS
+     - tile +21.0, top +138.5
+     - 0
+     - tile +12.6, top +10.1
+     - 0
+     - 0
+     - 4,950.0 (tile), 2,134.4 (top's own cells)
+     - c1b67f5 (v1.0)
+     - r14_release.rst

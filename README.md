@@ -67,6 +67,17 @@ Open, none of them a miss of a target:
 - The tiles' registers arrive about 55 ps after the top's own at the slow corner, which flat timing
   accepts (r13, integration guide).
 
+## Release 1.0
+
+Release 1.0 is commit c1b67f5, tagged `v1.0`. A clean checkout of it rebuilt both levels with
+`make signoff`, which gave SIGNOFF PASS on the tile and on the top and passed every project check,
+and `signoff run --release` then gave SIGNOFF PASS at both levels (r14). The release contains the
+RTL and testbench, the constraints by mode, the flow to GDS with its ECO stage, the sign-off
+configurations, the hand-off views that `make handoff` writes (GDS, LEF, Liberty at SS, TT and FF,
+netlist, SPEF, self-contained SDC by mode, and each workload's power and activity), the
+specification, interface, integration guide and review table. Nothing is pending at either level.
+The open items above are not misses of a target.
+
 ## Using the repository
 
 You need the machine's `signoff` command (the project's sign-off), the ASAP7 platform under
