@@ -18,6 +18,7 @@ begin = mkdir -p $(1)/stamps $(1)/logs $(1)/reports && rm -f $(1)/stamps/$(2).*
 help:
 	@echo "tile: tile-synth tile-floorplan tile-global-place tile-place tile-timing tile-cts tile-route tile-eco tile-final tile-image tile-views tile-equiv tile-early tile-ci"
 	@echo "top:  top-synth top-floorplan top-place top-cts top-route top-eco top-final top-image top-early top-check top-ci"
+	@echo "1.1:  eco1-source eco1-patch-test tile-eco1-synth tile-eco1 tile-eco1-final tile-eco1-views tile-eco1-image top-eco1 top-eco1-image checks-eco1 handoff-eco1"
 	@echo "all:  handoff signoff checks check-selftests"
 	@echo "ci:   the continuous integration run"
 
@@ -396,6 +397,138 @@ check-flat-timing:
 check-flat-timing-selftest:
 	$(check_environment) CHECK_TOP_NETLIST=$(CHECK_TOP_FINAL) CHECK_SCRATCH=$(CHECKS_BUILD)/flat_timing_selftest scripts/test_check_flat_timing.sh
 
+## Release 1.1
+
+# Release 1.1 saturates a filtered code to -127 to 127. It is an ECO on the routed databases of release 1.0, which the stages
+# above rebuild from the frozen sources. The change is a patch, applied to a copy of the sources under build/.
+ECO1_SRC := build/eco1/src
+ECO1_PATCH := eco/cem_eco1.patch
+ECO1_COPIED := $(sort $(wildcard rtl/*.sv rtl/models/*.sv model/*.sv tb/*.sv doc/*.rst))
+ECO1_SRC_KEY := $(call key,$(ECO1_PATCH) $(ECO1_COPIED))
+ECO1_SRC_STAMP := build/eco1/stamps/src.$(ECO1_SRC_KEY)
+
+TILE_ECO1 := cem_tile_eco1
+TILE_ECO1_BUILD := build/$(TILE_ECO1)
+TILE_ECO1_RTL := $(addprefix $(ECO1_SRC)/,$(TILE_RTL))
+TILE_ECO1_PNG := build/$(TILE_ECO1).png
+TILE_ECO1_SYNTH_KEY := $(call key,$(TILE_SDC) tools/synth.tcl tools/tools.mk tools/count_cells.awk,$(ECO1_SRC_KEY))
+TILE_ECO1_PATCH_KEY := $(call key,$(TILE_CORNERS_COMMON) eco/tile.tcl flow/common/eco.tcl,$(TILE_ECO1_SYNTH_KEY) $(TILE_FINAL_KEY))
+TILE_ECO1_FINAL_KEY := $(call key,$(TILE_CORNERS_COMMON) flow/tile/final.tcl flow/common/merge_gds.py,$(TILE_ECO1_PATCH_KEY))
+TILE_ECO1_VIEWS_KEY := $(call key,$(TILE_SDC) flow/tile/settings.tcl flow/common/design.tcl flow/common/checks.tcl flow/tile/views.tcl,$(TILE_ECO1_FINAL_KEY))
+TILE_ECO1_IMAGE_KEY := $(call key,flow/common/image.tcl,$(TILE_ECO1_FINAL_KEY))
+
+TILE_ECO1_SYNTH := $(TILE_ECO1_BUILD)/stamps/synth.$(TILE_ECO1_SYNTH_KEY)
+TILE_ECO1_PATCHED := $(TILE_ECO1_BUILD)/stamps/patch.$(TILE_ECO1_PATCH_KEY)
+TILE_ECO1_FINAL := $(TILE_ECO1_BUILD)/stamps/final.$(TILE_ECO1_FINAL_KEY)
+TILE_ECO1_VIEWS := $(TILE_ECO1_BUILD)/stamps/views.$(TILE_ECO1_VIEWS_KEY)
+TILE_ECO1_IMAGE := $(TILE_ECO1_BUILD)/stamps/image.$(TILE_ECO1_IMAGE_KEY)
+
+TOP_ECO1 := cem_top_eco1
+TOP_ECO1_BUILD := build/$(TOP_ECO1)
+TOP_ECO1_PNG := build/$(TOP_ECO1).png
+TOP_ECO1_KEY := $(call key,$(TOP_CORNERS_COMMON) eco/top.tcl eco/start_db.tcl flow/top/merge_gds.py,$(TOP_FINAL_KEY) $(TILE_ECO1_VIEWS_KEY))
+TOP_ECO1_IMAGE_KEY := $(call key,flow/top/picture.tcl,$(TOP_ECO1_KEY))
+TOP_ECO1_FINAL := $(TOP_ECO1_BUILD)/stamps/final.$(TOP_ECO1_KEY)
+TOP_ECO1_IMAGE := $(TOP_ECO1_BUILD)/stamps/image.$(TOP_ECO1_IMAGE_KEY)
+
+.PHONY: eco1-source eco1-patch-test tile-eco1-synth tile-eco1 tile-eco1-final tile-eco1-views tile-eco1-image top-eco1 top-eco1-image
+eco1-source: $(ECO1_SRC_STAMP)
+tile-eco1-synth: $(TILE_ECO1_SYNTH)
+tile-eco1: $(TILE_ECO1_PATCHED)
+tile-eco1-final: $(TILE_ECO1_FINAL)
+tile-eco1-views: $(TILE_ECO1_VIEWS)
+tile-eco1-image: $(TILE_ECO1_IMAGE)
+top-eco1: $(TOP_ECO1_FINAL)
+top-eco1-image: $(TOP_ECO1_IMAGE)
+
+# Copy the frozen sources and apply the patch, which must fit exactly.
+$(ECO1_SRC_STAMP):
+	$(call begin,build/eco1,src)
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl model tb doc $(ECO1_SRC)/
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO1_SRC) < $(ECO1_PATCH) 2>&1 | tee build/eco1/logs/src.log
+	touch $@
+
+# The patch applies to a fresh copy and changes nothing but what it says, and the check fails on a copy edited elsewhere.
+eco1-patch-test: | $(ECO1_SRC_STAMP)
+	CHECK_SCRATCH=build/eco1/patch_test scripts/check_eco_patch.sh
+	CHECK_SCRATCH=build/eco1/patch_test_selftest scripts/test_check_eco_patch.sh
+
+# synthesis of the patched tile, which the equivalence checks take as the reference
+$(TILE_ECO1_SYNTH): | $(ECO1_SRC_STAMP)
+	$(call begin,$(TILE_ECO1_BUILD),synth)
+	$(call synthesize,$(TILE),$(TILE_ECO1_BUILD)/synth,$(TILE_SDC),$(TILE_ECO1_RTL)) 2>&1 | tee $(TILE_ECO1_BUILD)/logs/synth.log
+	$(call count_cells,$(TILE),$(TILE_ECO1_BUILD)/synth/$(TILE).v,$(TILE_ECO1_BUILD)/reports/synth_counts.txt)
+	cat $(TILE_ECO1_BUILD)/reports/synth_counts.txt
+	touch $@
+
+# The patch on release 1.0's final tile: new cells in free sites with every other cell locked, the changed nets routed anew,
+# then repair on extracted wires where a margin is missed.
+$(TILE_ECO1_PATCHED): | $(TILE_ECO1_SYNTH) $(TILE_FINAL)
+	$(call begin,$(TILE_ECO1_BUILD),patch)
+	BUILD=$(TILE_ECO1_BUILD) ECO_START=$(TILE_BUILD)/final/$(TILE).odb $(call layout,eco/tile.tcl) 2>&1 | tee $(TILE_ECO1_BUILD)/logs/patch.log
+	touch $@
+
+# Fill, the final database, DEF and netlist, and the GDS, as for release 1.0.
+$(TILE_ECO1_FINAL): | $(TILE_ECO1_PATCHED)
+	$(call begin,$(TILE_ECO1_BUILD),final)
+	BUILD=$(TILE_ECO1_BUILD) $(call layout,flow/tile/final.tcl) 2>&1 | tee $(TILE_ECO1_BUILD)/logs/final.log
+	GDS_DEF=$(TILE_ECO1_BUILD)/final/$(TILE).def GDS_OUT=$(TILE_ECO1_BUILD)/final/$(TILE).gds \
+	  klayout -zz -r flow/common/merge_gds.py 2>&1 | tee $(TILE_ECO1_BUILD)/logs/gds.log
+	test -s $(TILE_ECO1_BUILD)/final/$(TILE).gds
+	touch $@
+
+$(TILE_ECO1_VIEWS): | $(TILE_ECO1_FINAL)
+	$(call begin,$(TILE_ECO1_BUILD),views)
+	for corner in slow typical fast; do \
+	  BUILD=$(TILE_ECO1_BUILD) VIEW_SOURCE=final/$(TILE) VIEW_CORNER=$$corner $(call layout,flow/tile/views.tcl) 2>&1 | tee $(TILE_ECO1_BUILD)/logs/views_$$corner.log; \
+	done
+	test -s $(TILE_ECO1_BUILD)/views/$(TILE).lef
+	touch $@
+
+$(TILE_ECO1_IMAGE): | $(TILE_ECO1_FINAL)
+	$(call begin,$(TILE_ECO1_BUILD),image)
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$${XDG_RUNTIME_DIR:-/tmp/runtime-$$(id -u)} \
+	  IMAGE_DEF=$(TILE_ECO1_BUILD)/final/$(TILE).def IMAGE_PNG=$(TILE_ECO1_PNG) \
+	  openroad -no_init -exit flow/common/image.tcl 2>&1 | tee $(TILE_ECO1_BUILD)/logs/image.log
+	test -s $(TILE_ECO1_PNG)
+	touch $@
+
+# The top of release 1.0 timed with the patched tile's views and kept as it is, with the GDS merged from the patched tile.
+# The sign-off's frozen check starts from release 1.0's final top, read from its DEF into a database of its own format: the
+# ECO's DEF is byte for byte release 1.0's, and the check refuses a start file equal to the final layout.
+$(TOP_ECO1_FINAL): | $(TOP_FINAL) $(TILE_ECO1_VIEWS)
+	$(call begin,$(TOP_ECO1_BUILD),final)
+	BUILD=$(TOP_ECO1_BUILD) TILE_BUILD=$(TILE_ECO1_BUILD) ECO_START=$(TOP_BUILD)/final/$(TOP).odb ECO_START_TILE_LEF=$(TILE_BUILD)/views/$(TILE).lef \
+	  $(call layout,eco/top.tcl) 2>&1 | tee $(TOP_ECO1_BUILD)/logs/final.log
+	GDS_DEF=$(TOP_ECO1_BUILD)/final/$(TOP).def GDS_OUT=$(TOP_ECO1_BUILD)/final/$(TOP).gds \
+	  TILE_LEF=$(TILE_ECO1_BUILD)/views/$(TILE).lef TILE_GDS=$(TILE_ECO1_BUILD)/final/$(TILE).gds \
+	  klayout -zz -r flow/top/merge_gds.py 2>&1 | tee $(TOP_ECO1_BUILD)/logs/gds.log
+	test -s $(TOP_ECO1_BUILD)/final/$(TOP).gds
+	START_DEF=$(TOP_BUILD)/final/$(TOP).def START_DB=$(TOP_ECO1_BUILD)/start/$(TOP).odb \
+	  openroad -no_init -exit eco/start_db.tcl 2>&1 | tee $(TOP_ECO1_BUILD)/logs/start_db.log
+	test -s $(TOP_ECO1_BUILD)/start/$(TOP).odb
+	touch $@
+
+$(TOP_ECO1_IMAGE): | $(TOP_ECO1_FINAL)
+	$(call begin,$(TOP_ECO1_BUILD),image)
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$${XDG_RUNTIME_DIR:-/tmp/runtime-$$(id -u)} \
+	  BUILD=$(TOP_ECO1_BUILD) TILE_BUILD=$(TILE_ECO1_BUILD) STAGE=final/$(TOP) IMAGE_PNG=$(TOP_ECO1_PNG) \
+	  openroad -no_init -exit flow/top/picture.tcl 2>&1 | tee $(TOP_ECO1_BUILD)/logs/image.log
+	test -s $(TOP_ECO1_PNG)
+	touch $@
+
+# The project's checks on release 1.1: its netlists, RTL, bench and model, and its own sign-off runs' parasitics.
+# Scan chains and their reports are release 1.0's, which the ECO keeps.
+.PHONY: checks-eco1
+checks-eco1:
+	$(MAKE) -k checks CHECKS_BUILD=build/checks_eco1 \
+	  CHECK_TILE_NETLIST=$(TILE_ECO1_BUILD)/final/$(TILE).v CHECK_TOP_NETLIST=$(TOP_ECO1_BUILD)/final/$(TOP).v \
+	  CHECK_TOP_FINAL=$(TOP_ECO1_BUILD)/final/$(TOP).v CHECK_RTL='$(addprefix $(ECO1_SRC)/,$(CHECK_RTL))' \
+	  CHECK_TILE_RUN=build/signoff/$(TILE_ECO1) CHECK_TOP_RUN=build/signoff/$(TOP_ECO1) CHECK_SOURCE=$(ECO1_SRC) \
+	  CHECK_TILE_DEF=$(TILE_ECO1_BUILD)/final/$(TILE).def CHECK_TOP_DEF=$(TOP_ECO1_BUILD)/final/$(TOP).def TILE_BUILD=$(TILE_ECO1_BUILD)
+
 ## Hand-off and sign-off
 
 HANDOFF := build/handoff
@@ -442,13 +575,77 @@ $(HANDOFF_POWER_STAMP): | $(TILE_FINAL) $(TOP_FINAL)
 	  CHECK_SCRATCH=$(HANDOFF_WORK)/power HANDOFF_DIR=$(HANDOFF) scripts/handoff_power.sh 2>&1 | tee $(HANDOFF)/logs/power.log
 	touch $@
 
+# Release 1.1's views, written as release 1.0's are and then named with the release, Liberty libraries included,
+# so that they cannot be mixed with release 1.0's: build/handoff/cem_tile-1.1/cem_tile-1.1.gds and so on.
+HANDOFF_ECO1_STAGE := $(HANDOFF_WORK)/release_1.1
+HANDOFF_ECO1_KEY := $(call key,$(HANDOFF_SCRIPTS) flow/tile/settings.tcl flow/top/settings.tcl $(wildcard constraints/*.sdc),$(TILE_ECO1_FINAL_KEY) $(TOP_ECO1_KEY))
+HANDOFF_ECO1_STAMP := $(HANDOFF)/stamps/handoff_eco1.$(HANDOFF_ECO1_KEY)
+HANDOFF_ECO1_POWER_KEY := $(call key,scripts/handoff_power.sh scripts/check_power.sh scripts/check_power.tcl scripts/check_common.sh \
+  tools/activity.sh tests/power_window.sv,$(ECO1_SRC_KEY) $(TILE_ECO1_FINAL_KEY) $(TOP_ECO1_KEY))
+HANDOFF_ECO1_POWER_STAMP := $(HANDOFF)/stamps/power_eco1.$(HANDOFF_ECO1_POWER_KEY)
+handoff: handoff-eco1
+
+.PHONY: handoff-eco1 handoff-eco1-power
+handoff-eco1: $(HANDOFF_ECO1_STAMP) $(HANDOFF_ECO1_POWER_STAMP)
+handoff-eco1-power: $(HANDOFF_ECO1_POWER_STAMP)
+
+$(HANDOFF_ECO1_STAMP): | $(TILE_ECO1_FINAL) $(TILE_ECO1_VIEWS) $(TOP_ECO1_FINAL)
+	$(call begin,$(HANDOFF),handoff_eco1)
+	rm -rf $(HANDOFF_ECO1_STAGE) $(HANDOFF)/$(TILE)-1.1 $(HANDOFF)/$(TOP)-1.1
+	for level in $(TILE) $(TOP); do \
+	  for corner in slow typical fast; do \
+	    BUILD=build/$${level}_eco1 TILE_BUILD=$(TILE_ECO1_BUILD) HANDOFF_LEVEL=$$level HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_ECO1_STAGE)/$$level \
+	      $(call layout,flow/common/handoff.tcl) 2>&1 | tee $(HANDOFF)/logs/$$level-1.1.$$corner.log; \
+	  done; \
+	  for mode in func shift; do \
+	    BUILD=build/$${level}_eco1 TILE_BUILD=$(TILE_ECO1_BUILD) HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF_ECO1_STAGE)/$$level \
+	      HANDOFF_WORK=$(HANDOFF_WORK)/sdc_1.1 $(call layout,flow/common/handoff_sdc.tcl) 2>&1 | tee $(HANDOFF)/logs/$$level-1.1.$$mode.sdc.log; \
+	  done; \
+	  cp build/$${level}_eco1/final/$$level.gds build/$${level}_eco1/final/$$level.v $(HANDOFF_ECO1_STAGE)/$$level/; \
+	done
+	LAYOUT='$(call layout,)' HANDOFF_DIR=$(HANDOFF_ECO1_STAGE) HANDOFF_WORK=$(HANDOFF_WORK)/sdc_1.1 \
+	  HANDOFF_TILE_BUILD=$(TILE_ECO1_BUILD) HANDOFF_TOP_BUILD=$(TOP_ECO1_BUILD) TILE_BUILD=$(TILE_ECO1_BUILD) \
+	  scripts/handoff_sdc_test.sh 2>&1 | tee $(HANDOFF)/logs/sdc_test-1.1.log
+	for level in $(TILE) $(TOP); do \
+	  mkdir -p $(HANDOFF)/$$level-1.1; \
+	  for file in $(HANDOFF_ECO1_STAGE)/$$level/$$level[._]*; do \
+	    name=$$(basename $$file); \
+	    target=$(HANDOFF)/$$level-1.1/$$level-1.1$${name#$$level}; \
+	    case $$name in \
+	      *.lib) sed -E "s/^library \($${level}_([a-z]+)\)/library ($${level}_1_1_\1)/" $$file > $$target ;; \
+	      *) cp $$file $$target ;; \
+	    esac; \
+	  done; \
+	done
+	ls -l $(HANDOFF)/$(TILE)-1.1 $(HANDOFF)/$(TOP)-1.1
+	touch $@
+
+# Power and activity of the three workloads on release 1.1, with the parasitics of its sign-off runs where those were made.
+$(HANDOFF_ECO1_POWER_STAMP): | $(TILE_ECO1_FINAL) $(TOP_ECO1_FINAL) $(ECO1_SRC_STAMP)
+	$(call begin,$(HANDOFF),power_eco1)
+	rm -rf $(HANDOFF_WORK)/power_1.1_out
+	$(check_design_environment) CHECK_TILE_NETLIST=$(TILE_ECO1_BUILD)/final/$(TILE).v CHECK_TOP_NETLIST=$(TOP_ECO1_BUILD)/final/$(TOP).v \
+	  CHECK_TILE_RUN=build/signoff/$(TILE_ECO1) CHECK_TOP_RUN=build/signoff/$(TOP_ECO1) CHECK_SOURCE=$(ECO1_SRC) TILE_BUILD=$(TILE_ECO1_BUILD) \
+	  CHECK_SCRATCH=$(HANDOFF_WORK)/power_1.1 HANDOFF_DIR=$(HANDOFF_WORK)/power_1.1_out scripts/handoff_power.sh 2>&1 | tee $(HANDOFF)/logs/power-1.1.log
+	for level in $(TILE) $(TOP); do \
+	  mkdir -p $(HANDOFF)/$$level-1.1; \
+	  rm -rf $(HANDOFF)/$$level-1.1/power; \
+	  cp -r $(HANDOFF_WORK)/power_1.1_out/$$level/power $(HANDOFF)/$$level-1.1/power; \
+	done
+	touch $@
+
 # Measure the integration guide's figures on the final layouts and rewrite its tables, naming the runs in HANDOFF_RUNS.
 handoff-figures: | $(HANDOFF_STAMP) $(HANDOFF_POWER_STAMP)
 	LAYOUT='$(call layout,)' HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK)/figures HANDOFF_RUNS='$(HANDOFF_RUNS)' \
 	  scripts/handoff_figures.sh 2>&1 | tee $(HANDOFF)/logs/figures.log
 
-# Rebuild both levels to GDS, run the sign-off command on the tile and then the top, and the project's own checks.
-signoff: $(HANDOFF_STAMP)
+# Rebuild both levels of release 1.0 to GDS, run the sign-off command on the tile and then the top, and the project's own
+# checks, then the same for release 1.1's ECO, and the test of its patch.
+signoff: $(HANDOFF_STAMP) $(HANDOFF_ECO1_STAMP)
 	signoff run signoff/$(TILE).toml -j 4
 	signoff run signoff/$(TOP).toml -j 4
 	$(MAKE) -k checks
+	signoff run signoff/$(TILE_ECO1).toml -j 4
+	signoff run signoff/$(TOP_ECO1).toml -j 4
+	$(MAKE) -k checks-eco1
+	$(MAKE) eco1-patch-test

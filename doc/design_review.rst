@@ -180,3 +180,35 @@ and the plan alone.
      - low
      - The top's global route is a stage of its own (``make top-global-route``), which the attempts ran.
      - r11
+
+Release 1.1 review
+------------------
+
+The plan of release 1.1 (symmetric saturation as an ECO on the routed tile) was read against its
+RTL patch, the gate patch and the bench plan. The first row was found by the equivalence check of
+the first ECO layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - E1
+     - With the change in the saturation (``cem_tile_round``), the gate patch built on the code registers' inputs differs from the resynthesized RTL when ``active`` and ``mapped`` are both 1, a state that operation never reaches (taps are off in bypass) but that the register-by-register proof allows. A filtered -128 ORed with a bypass code's bit 5 then keeps bit 0 low in the patch and sets it in the RTL. The check failed on the 25 bit-0 registers.
+     - high
+     - The fold of -128 into -127 moved to the code registers' input, after the code select, where the patch equals the RTL in every state.
+     - r15 (equiv, rtl)
+   * - E2
+     - An assertion that no code reads 1000_0000 fires on a sound design in the netlist runs from random starts, where the 200 code bytes are random until the synchronous reset has acted (a start shows no such byte with a chance of only 46 %).
+     - high
+     - The assertion judges only from the edge after which the bench checks codes, and compares in four states.
+     - r15 (bench, gatesim)
+   * - E3
+     - A directed run that counts only results below -128 passes without ever producing an exact -128, so the fold itself could go unexercised.
+     - medium
+     - The run counts results of exactly -128 and below -128 at each shift from 0 to 4, exact halves among them, and fails if any count is zero.
+     - r15 (bench, +test=saturation)

@@ -57,7 +57,7 @@ Ports of cem_top
      - out
      - 1600
      - ``clk_core``
-     - lane i at [200i+199:200i], code k of lane i at [200i+8k+7:200i+8k], two's complement
+     - lane i at [200i+199:200i], code k of lane i at [200i+8k+7:200i+8k], two's complement, a filtered code within -128 to 127 in release 1.0 and -127 to 127 in release 1.1
    * - ``ring_in``
      - in
      - 1

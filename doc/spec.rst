@@ -112,6 +112,14 @@ only a shift of 4 or less can saturate.
      - 5
      - -120
 
+Release 1.1 saturates symmetrically, to [-127, 127]. Every result below -127 after the shift and
+rounding, -128 included, leaves as -127 (y = -3,840 or y = -2,056 at a shift of 4, for example).
+The positive limit, the rounding, the bypass codes and the zero code of an idle lane are those of
+release 1.0, so only bit 0 of a code can differ between the releases. The RTL of release 1.1 folds
+-128 into -127 at the input of the code register at edge 6. Its sources are release 1.0's with the
+patch in ``eco/``, which the build applies to a copy, and the copy of this specification states
+the rule of release 1.1 above.
+
 Bypass
 ~~~~~~
 

@@ -173,5 +173,5 @@ row, with the report lines behind it, is in the file named in the last column.
      - 0
      - 0
      - 4,950.0 (tile), 2,134.4 (top's own cells)
-     - c1b67f5 (v1.0)
+     - c1b67f5 (release 1.0)
      - r14_release.rst

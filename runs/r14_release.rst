@@ -5,7 +5,7 @@ A clean checkout of commit c1b67f5, with an empty build folder and an empty home
 ``make signoff`` (both levels from synthesis to GDS with their ECO stages, the hand-off views with
 each workload's power, ``signoff run`` on the tile and then the top, and ``make -k checks``), and
 then ``signoff run signoff/NAME.toml --release -j 6`` on each level, on 2026-12-23. The rebuild took
-74 minutes and the two release runs 42 more. The commit is tagged ``v1.0``.
+74 minutes and the two release runs 42 more. Release 1.0 is that commit, c1b67f5.
 
 .. list-table::
    :header-rows: 1

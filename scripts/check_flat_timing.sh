@@ -19,8 +19,7 @@ fail() {
 
 # Copy a level's final netlist and the parasitics of its sign-off run into the scratch folder, if that run was made on the level's final layout.
 take_level() {
-  local level=$1 design=$2 netlist=$3
-  local run=build/signoff/$design
+  local level=$1 design=$2 netlist=$3 run=$4
   local def=${netlist%.*}.def
   mkdir -p "$scratch/$level"
   cp "$netlist" "$scratch/$level/$design.v"
@@ -41,8 +40,8 @@ tile_netlist=${CHECK_TILE_NETLIST:-build/cem_tile/final/cem_tile.v}
 top_netlist=${CHECK_TOP_NETLIST:-build/cem_top/final/cem_top.v}
 test -s "$tile_netlist" || fail "tile not routed: no final netlist at $tile_netlist"
 test -s "$top_netlist" || fail "top not routed: no final netlist at $top_netlist"
-take_level tile cem_tile "$tile_netlist"
-take_level top cem_top "$top_netlist"
+take_level tile cem_tile "$tile_netlist" "${CHECK_TILE_RUN:-build/signoff/cem_tile}"
+take_level top cem_top "$top_netlist" "${CHECK_TOP_RUN:-build/signoff/cem_top}"
 
 # Time each mode at both corners.
 for mode in "${modes[@]}"; do

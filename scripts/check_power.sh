@@ -37,8 +37,7 @@ take_level() {
 # Name the typical-corner parasitics of a level's sign-off run, where that run was made on this very layout.
 # Print nothing where it was not, so that the parasitics are estimated from the placement instead.
 signoff_spef() {
-  local design=$1 level=$2
-  local run=build/signoff/$design
+  local run=$1 level=$2
   [[ -s $run/parasitics/TT.spef ]] && cmp -s "$run/layout/final.def" "$scratch/$level.def" && echo "$run/parasitics/TT.spef"
   return 0
 }
@@ -76,8 +75,8 @@ fi
 [[ $tile_netlist == */final/* ]] || fail "the tile netlist $tile_netlist is not the final one"
 
 # parasitics
-tile_spef=$(signoff_spef cem_tile tile)
-top_spef=$(signoff_spef cem_top top)
+tile_spef=$(signoff_spef "${CHECK_TILE_RUN:-build/signoff/cem_tile}" tile)
+top_spef=$(signoff_spef "${CHECK_TOP_RUN:-build/signoff/cem_top}" top)
 
 echo "power: tile parasitics ${tile_spef:-estimated from placement, as no sign-off run was made on this layout}"
 echo "power: top parasitics ${top_spef:-estimated from placement, as no sign-off run was made on this layout}"
@@ -91,10 +90,11 @@ for level in tile top; do
   fi
 done
 
-# files
+# files, with the bench and model of the release under check
+sources=${CHECK_SOURCE:-.}
 models=$(cell_models) || fail "the kit's cell models are missing under $FLOW_HOME/platforms/asap7/verilog/stdcell"
 printf '%s\n' "$models" rtl/cem_pkg.sv rtl/models/fakeram7_64x256.sv rtl/models/fakeregfile_64x64.sv \
-  "$scratch/tile.v" "$scratch/top.v" model/cem_model_pkg.sv tb/cem_tb.sv tests/power_window.sv > "$scratch/files.f"
+  "$scratch/tile.v" "$scratch/top.v" "$sources/model/cem_model_pkg.sv" "$sources/tb/cem_tb.sv" tests/power_window.sv > "$scratch/files.f"
 
 # Run each bench run whole to find its steady-state window, then again to record the activity over that window alone.
 # CHECK_POWER_ACTIVITY names the scratch folder of an earlier run whose activity is taken instead, for the self-test.

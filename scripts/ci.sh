@@ -29,6 +29,15 @@ for level in cem_top cem_tile; do
   eval "pid_$level=$!"
 done
 
+# Apply release 1.1's patch to a copy of the sources, test it, and run the function checks of its ECO on the copy in the background.
+echo "ci: applying and testing release 1.1's patch, then lock, design and bench of its ECO"
+(
+  make eco1-source eco1-patch-test &&
+    signoff run signoff/cem_tile_eco1.toml --only lock,design,bench -j 2 --out build/signoff/ci_cem_tile_eco1 &&
+    signoff run signoff/cem_top_eco1.toml --only lock,design,bench -j 2 --out build/signoff/ci_cem_top_eco1
+) > build/ci/eco1.log 2>&1 &
+pid_eco1=$!
+
 # Run the flow checks in the foreground.
 for target in tile-ci top-ci; do
   echo "ci: running make $target"
@@ -44,6 +53,11 @@ for level in cem_top cem_tile; do
   tail -n 12 build/ci/function_$level.log
   record function_$level $status
 done
+
+wait "$pid_eco1"
+status=$?
+tail -n 12 build/ci/eco1.log
+record eco1 $status
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

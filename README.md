@@ -69,7 +69,7 @@ Open, none of them a miss of a target:
 
 ## Release 1.0
 
-Release 1.0 is commit c1b67f5, tagged `v1.0`. A clean checkout of it rebuilt both levels with
+Release 1.0 is commit c1b67f5. A clean checkout of it rebuilt both levels with
 `make signoff`, which gave SIGNOFF PASS on the tile and on the top and passed every project check,
 and `signoff run --release` then gave SIGNOFF PASS at both levels (r14). The release contains the
 RTL and testbench, the constraints by mode, the flow to GDS with its ECO stage, the sign-off
