@@ -415,7 +415,7 @@ TILE_ECO1_SYNTH_KEY := $(call key,$(TILE_SDC) tools/synth.tcl tools/tools.mk too
 TILE_ECO1_PATCH_KEY := $(call key,$(TILE_CORNERS_COMMON) eco/tile.tcl flow/common/eco.tcl,$(TILE_ECO1_SYNTH_KEY) $(TILE_FINAL_KEY))
 TILE_ECO1_FINAL_KEY := $(call key,$(TILE_CORNERS_COMMON) flow/tile/final.tcl flow/common/merge_gds.py,$(TILE_ECO1_PATCH_KEY))
 TILE_ECO1_VIEWS_KEY := $(call key,$(TILE_SDC) flow/tile/settings.tcl flow/common/design.tcl flow/common/checks.tcl flow/tile/views.tcl,$(TILE_ECO1_FINAL_KEY))
-TILE_ECO1_IMAGE_KEY := $(call key,flow/common/image.tcl,$(TILE_ECO1_FINAL_KEY))
+TILE_ECO1_IMAGE_KEY := $(call key,flow/common/image.tcl eco/picture.tcl,$(TILE_ECO1_FINAL_KEY))
 
 TILE_ECO1_SYNTH := $(TILE_ECO1_BUILD)/stamps/synth.$(TILE_ECO1_SYNTH_KEY)
 TILE_ECO1_PATCHED := $(TILE_ECO1_BUILD)/stamps/patch.$(TILE_ECO1_PATCH_KEY)
@@ -487,12 +487,17 @@ $(TILE_ECO1_VIEWS): | $(TILE_ECO1_FINAL)
 	test -s $(TILE_ECO1_BUILD)/views/$(TILE).lef
 	touch $@
 
+# The tile of release 1.1 and, in build/cem_tile_eco1_patch.png, its patch cells highlighted on the cells alone.
 $(TILE_ECO1_IMAGE): | $(TILE_ECO1_FINAL)
 	$(call begin,$(TILE_ECO1_BUILD),image)
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$${XDG_RUNTIME_DIR:-/tmp/runtime-$$(id -u)} \
 	  IMAGE_DEF=$(TILE_ECO1_BUILD)/final/$(TILE).def IMAGE_PNG=$(TILE_ECO1_PNG) \
 	  openroad -no_init -exit flow/common/image.tcl 2>&1 | tee $(TILE_ECO1_BUILD)/logs/image.log
 	test -s $(TILE_ECO1_PNG)
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$${XDG_RUNTIME_DIR:-/tmp/runtime-$$(id -u)} \
+	  IMAGE_DEF=$(TILE_ECO1_BUILD)/final/$(TILE).def IMAGE_PNG=build/$(TILE_ECO1)_patch.png \
+	  openroad -no_init -exit eco/picture.tcl 2>&1 | tee $(TILE_ECO1_BUILD)/logs/patch_image.log
+	test -s build/$(TILE_ECO1)_patch.png
 	touch $@
 
 # The top of release 1.0 timed with the patched tile's views and kept as it is, with the GDS merged from the patched tile.

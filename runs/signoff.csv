@@ -15,6 +15,22 @@ cem_tile,setup_slack_ns,0.021005
 cem_tile,synth_cells,27565
 cem_tile,timed_endpoints,17680
 cem_tile,wire_length_um,248671
+cem_tile_eco1,bench_lane_gbaud,26.5675
+cem_tile_eco1,bench_latency_cycles,7
+cem_tile_eco1,bench_load_end_ns,7156
+cem_tile_eco1,bench_load_start_ns,6214
+cem_tile_eco1,cell_area_um2,4963.86
+cem_tile_eco1,core_area_um2,7820.48
+cem_tile_eco1,die_area_um2,8024.13
+cem_tile_eco1,excepted_endpoints,8
+cem_tile_eco1,exceptions,4
+cem_tile_eco1,hold_slack_ns,0.012577
+cem_tile_eco1,period_ns,0.941
+cem_tile_eco1,power_mw,23.6828
+cem_tile_eco1,setup_slack_ns,0.021006
+cem_tile_eco1,synth_cells,27938
+cem_tile_eco1,timed_endpoints,17680
+cem_tile_eco1,wire_length_um,249296
 cem_top,bench_lane_gbaud,26.5675
 cem_top,bench_latency_cycles,7
 cem_top,bench_load_end_ns,7156
@@ -32,3 +48,20 @@ cem_top,setup_slack_ns,0.13852
 cem_top,synth_cells,7833
 cem_top,timed_endpoints,24184
 cem_top,wire_length_um,522853
+cem_top_eco1,bench_lane_gbaud,26.5675
+cem_top_eco1,bench_latency_cycles,7
+cem_top_eco1,bench_load_end_ns,7156
+cem_top_eco1,bench_load_start_ns,6214
+cem_top_eco1,cell_area_um2,2134.4
+cem_top_eco1,core_area_um2,89259.8
+cem_top_eco1,die_area_um2,89259.8
+cem_top_eco1,excepted_endpoints,2180
+cem_top_eco1,exceptions,16
+cem_top_eco1,hold_slack_ns,0.010061
+cem_top_eco1,max_delays_ns,0.941
+cem_top_eco1,period_ns,0.941
+cem_top_eco1,power_mw,278.593
+cem_top_eco1,setup_slack_ns,0.13852
+cem_top_eco1,synth_cells,7833
+cem_top_eco1,timed_endpoints,24184
+cem_top_eco1,wire_length_um,522853
