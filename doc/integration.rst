@@ -882,6 +882,54 @@ Each run's window is workload 6194 to 7136 ns, idle 177 to 1119 ns, partial 1013
 
 .. end figures power
 
+Release 1.1
+-----------
+
+Release 1.1 changes one rule: a filtered code saturates to -127 to 127, so no code of -128
+(1000_0000) leaves the block. Bypass codes, the zero code of an idle lane, the rounding and every
+other rule are those of release 1.0. The change was made as an ECO inside the tile, so nothing
+changes for you at the block's edge: the ports, pins, abstract, clock entry, port budgets, supply
+pins, blockages and scan chains are those of release 1.0, and the top's own layout is the same to
+the last wire. What changes is the tile's layout inside each instance, so you need release 1.1's
+GDS, Liberty, netlist and SPEF, which must not be mixed with release 1.0's.
+
+``make handoff`` writes release 1.1's views beside release 1.0's, in ``build/handoff/cem_top-1.1/``
+and ``build/handoff/cem_tile-1.1/``. Every file name carries the release (``cem_top-1.1.gds``,
+``cem_top-1.1_slow.lib`` and so on), and each Liberty library is named with it too
+(``cem_top_1_1_slow``). The cell in the GDS and netlist is still ``cem_top``, so load one release's
+files at a time.
+
+.. list-table:: Release 1.1 against release 1.0, from the sign-off runs of r13 and r15
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Setup slack, SS, ``func`` (top)
+     - +138.5 ps
+     - +138.5 ps
+   * - Hold slack, FF (top)
+     - +10.1 ps
+     - +10.1 ps
+   * - Flat timing over the hierarchy, worst setup and hold
+     - +21.0 ps, +10.1 ps
+     - +21.0 ps, +10.1 ps
+   * - Power at full load, sign-off (TT, memories at their estimate)
+     - 278.10 mW
+     - 278.59 mW
+   * - Standard-cell power, full load, idle, partial (project's check, TT)
+     - 193.62, 23.52, 65.85 mW
+     - 194.03, 23.62, 65.95 mW
+   * - Static drop, top and tile
+     - 1.60 %, 0.52 %
+     - 1.60 %, 0.52 %
+   * - Cells of each tile, placed
+     - 32,643
+     - 32,718
+
+The tables elsewhere in this guide describe release 1.0, and they hold for release 1.1 except for
+the power figures above. The record of the ECO is run r15.
+
 Refreshing the figures
 ----------------------
 

@@ -1079,3 +1079,9 @@ exactly 0.941 ns (half periods of 470 and 471 ps). Because 25 / 0.941 is only 0.
 26.5625, one lost word in 5,000 fails the target. ``latency_cycles`` counts the edges from the input
 register capturing a word to the output register capturing its codes, and must be equal on every
 lane.
+
+Release 1.1's bench adds one run and one check. ``+test=saturation`` makes the filtered lanes'
+results sit close to -128: the even lanes hold every symbol at +3 and the odd lanes take random
+symbols. It must reach, at every shift from 0 to 4, a rounded result of exactly -128 and one below
+-128, with an exact half among the results of -128 at shifts 1 to 4, and 127 and a result above 127.
+In every run, no code may read 1000_0000 at any lane's port in any cycle that the bench judges.

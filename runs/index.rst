@@ -175,3 +175,14 @@ row, with the report lines behind it, is in the file named in the last column.
      - 4,950.0 (tile), 2,134.4 (top's own cells)
      - c1b67f5 (release 1.0)
      - r14_release.rst
+   * - r15
+     - both
+     - release 1.1: symmetric saturation as an ECO on the routed tile (75 cells), the top kept, SIGNOFF PASS on ``cem_tile_eco1`` and ``cem_top_eco1``
+     - tile +21.0, top +138.5
+     - 0
+     - tile +12.6, top +10.1
+     - 0
+     - 0
+     - 4,963.9 (tile), 2,134.4 (top's own cells)
+     - f02524d
+     - r15_release_1_1_eco.rst

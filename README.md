@@ -10,33 +10,36 @@ profile SRAMs, the profile loader and the configuration ring.
 
 <img src="runs/cem_top_routed.png" alt="Routed top level: memory column and top logic in the west strip, eight tiles stacked north to south" height="420">
 
-Both levels are routed to GDS at full size and signed off: the sign-off command gave SIGNOFF PASS
-on the tile and on the top in r13, at the outline goals, and the top's run found the tile's on the
-same GDS and RTL. The project's own checks pass on the final netlists (r13). Every figure below
-comes from the runs of r12 and r13, made on commits 53de537 (tile) and 672ea20 (top), whose flow
-inputs are the same.
+Two releases stand side by side. Release 1.0 saturates a filtered code to -128 to 127, and release
+1.1 saturates it to -127 to 127, as an ECO of 75 cells in the routed tile, with the top kept as it
+was. Both levels of both releases are routed to GDS at full size and signed off: the sign-off
+command gave SIGNOFF PASS on `cem_tile` and `cem_top` in r13 and on `cem_tile_eco1` and
+`cem_top_eco1` in r15, and the project's own checks pass on both releases' final netlists.
+Release 1.0's figures come from the runs of r12 and r13 (commits 53de537 for the tile and 672ea20
+for the top, whose flow inputs are the same), release 1.1's from r15 (commit f02524d).
 
 ## Targets and results
 
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| Lane rate | at least 26.5625 GBd | 26.567 GBd (`bench_lane_gbaud`) | r13, 672ea20 |
-| Latency, input register to output register | at most 9 cycles, equal on all lanes | 7 on every lane | r13 (bench, check-latency), 672ea20 |
-| Setup, slow corner with 5% OCV | no negative slack | tile +21.0 ps, top +138.5 ps | r13, 53de537 and 672ea20 |
-| Hold, slow and fast corners | no negative slack | tile +12.6 ps, top +10.1 ps; flat +10.1 ps | r13, 53de537 and 672ea20 |
-| Tile size | about 27,000 cells | 27,565 cells at MAIN_TAPS = 10 | r13, 53de537 |
-| Top's own logic | about 12,000 cells | 7,833 cells in synthesis | r13, 672ea20 |
-| Tile outline | at most 8,100 um2 | 8,024.1 um2 (125.928 x 63.720 um) | r13, 53de537 |
-| Top outline | at most 89,300 um2 | 89,259.8 um2 (173.448 x 514.620 um) | r13, 672ea20 |
-| Tile starting utilization | 58% | 58.0% at the floorplan, 63.3% routed | r13, 53de537 |
-| Top strip utilization, macros counted | 52% | 44.1% routed; the nets past the profile memories set the strip | r11, r13, 672ea20 |
-| Channels between tiles | at most 10 um | 0.54 um | r11, r13, 672ea20 |
-| Static IR drop at full load | 1.0% tile, 2.0% top | tile 0.52%, top 1.60% with the tiles' current | r13, 53de537 and 672ea20 |
-| Idle power | within 15% of full load | 12.1% (23.52 of 193.62 mW) | r12, 672ea20 |
-| Partial-load power | within 35% of full load | 34.0% (65.85 of 193.62 mW) | r12, 672ea20 |
-| Flops behind clock gates | at least 90% | 97.89% over both levels | r13 (check-gating), 672ea20 |
-| SLVT share of cells | at most 32% | 0% of 277,112 cells | r13 (check-vt), 672ea20 |
-| Full sign-off at both levels | SIGNOFF PASS | tile PASS, top PASS | r13, 53de537 and 672ea20 |
+| Target | Specification | Release 1.0 | Run, commit | Release 1.1 (r15, f02524d) |
+|---|---|---|---|---|
+| Lane rate | at least 26.5625 GBd | 26.567 GBd (`bench_lane_gbaud`) | r13, 672ea20 | 26.567 GBd |
+| Latency, input register to output register | at most 9 cycles, equal on all lanes | 7 on every lane | r13 (bench, check-latency), 672ea20 | 7 on every lane |
+| Setup, slow corner with 5% OCV | no negative slack | tile +21.0 ps, top +138.5 ps | r13, 53de537 and 672ea20 | tile +21.0 ps, top +138.5 ps |
+| Hold, slow and fast corners | no negative slack | tile +12.6 ps, top +10.1 ps; flat +10.1 ps | r13, 53de537 and 672ea20 | tile +12.6 ps, top +10.1 ps; flat +10.1 ps |
+| Tile size | about 27,000 cells | 27,565 cells at MAIN_TAPS = 10 | r13, 53de537 | 27,938 cells in the resynthesis (the reference of the proof); 75 cells added to the layout |
+| Top's own logic | about 12,000 cells | 7,833 cells in synthesis | r13, 672ea20 | unchanged |
+| Tile outline | at most 8,100 um2 | 8,024.1 um2 (125.928 x 63.720 um) | r13, 53de537 | unchanged, 8,024.1 um2 |
+| Top outline | at most 89,300 um2 | 89,259.8 um2 (173.448 x 514.620 um) | r13, 672ea20 | unchanged, 89,259.8 um2 |
+| Tile starting utilization | 58% | 58.0% at the floorplan, 63.3% routed | r13, 53de537 | 63.5% routed |
+| Top strip utilization, macros counted | 52% | 44.1% routed; the nets past the profile memories set the strip | r11, r13, 672ea20 | 44.1%, unchanged |
+| Channels between tiles | at most 10 um | 0.54 um | r11, r13, 672ea20 | unchanged, 0.54 um |
+| Static IR drop at full load | 1.0% tile, 2.0% top | tile 0.52%, top 1.60% with the tiles' current | r13, 53de537 and 672ea20 | tile 0.52%, top 1.60% |
+| Idle power | within 15% of full load | 12.1% (23.52 of 193.62 mW) | r12, 672ea20 | 12.2% (23.62 of 194.03 mW) |
+| Partial-load power | within 35% of full load | 34.0% (65.85 of 193.62 mW) | r12, 672ea20 | 34.0% (65.95 of 194.03 mW) |
+| Flops behind clock gates | at least 90% | 97.89% over both levels | r13 (check-gating), 672ea20 | 97.89% |
+| SLVT share of cells | at most 32% | 0% of 277,112 cells | r13 (check-vt), 672ea20 | 0% of 277,712 cells |
+| Full sign-off at both levels | SIGNOFF PASS | tile PASS, top PASS | r13, 53de537 and 672ea20 | tile PASS, top PASS |
+| ECO size (release 1.1's goals) | at most 250 cells added to the tile, none moved; none added at the top | | | 75 added, 0 moved, 0 removed, 277 nets rerouted; top 0 added |
 
 The runs are recorded in [runs/index.rst](runs/index.rst), with excerpts of the sign-off reports
 and the worst paths of each mode and corner. Figures that rest on the memories' typical-only views
@@ -45,8 +48,8 @@ and the worst paths of each mode and corner. Figures that rest on the memories' 
 ## Status
 
 RTL freeze is declared at commit c2d8052 (the last change to `rtl/`): the tile has 27,565 cells
-and 4,211.0 um2 in synthesis, the top's own logic 7,833 cells and 1,238.2 um2 (r13). Later RTL
-changes need a reason from a report, a review or a failing test, recorded with the change.
+and 4,211.0 um2 in synthesis, the top's own logic 7,833 cells and 1,238.2 um2 (r13). `rtl/` now
+holds release 1.0 and is locked, and later changes come as patches in `eco/`, as release 1.1's did.
 
 Closed: the specification, the reference model, the RTL of both levels, the testbench (seven runs,
 passing at both levels with 100% of lines covered, and 98.98% of the top's branches), mutation
@@ -66,6 +69,10 @@ Open, none of them a miss of a target:
   inner profile memory set its width; the goal's own outline overflowed (r11).
 - The tiles' registers arrive about 55 ps after the top's own at the slow corner, which flat timing
   accepts (r13, integration guide).
+- Release 1.1's bench runs take about 50 s together, against the 40 s that sign-off advises, because
+  the saturation run writes six whole profiles over the 100 MHz ring (r15).
+- Release 1.1's fold is defined by the RTL for states in which a lane both filters and maps, which
+  operation never reaches, and no run reaches them; the equivalence proofs cover them (r15).
 
 ## Release 1.0
 
@@ -78,6 +85,29 @@ netlist, SPEF, self-contained SDC by mode, and each workload's power and activit
 specification, interface, integration guide and review table. Nothing is pending at either level.
 The open items above are not misses of a target.
 
+## Release 1.1
+
+Release 1.1 is commit 27adc98. It saturates a filtered code symmetrically, to -127 to 127: every
+result below -127 after the shift and rounding, -128 included, leaves as -127. The positive limit,
+the rounding, the bypass codes and the idle lanes' zero code are unchanged, so only bit 0 of a code
+can differ from release 1.0. Release 1.0's RTL, flow, constraints, bench, model and configurations
+are frozen, and `make` still rebuilds release 1.0's databases from them. The change is the patch
+`eco/cem_eco1.patch` (RTL, model, bench and the specification's rule), which the build applies to a
+copy in `build/eco1/src`, and `eco/tile.tcl` adds its 75 cells to release 1.0's routed tile with
+every other cell locked. Release 1.0 had no spare cells, so the ECO places new cells and is not a
+metal-only change. The top keeps every cell, wire and pin of release 1.0 and takes the patched
+tile's GDS and views.
+
+- `cem_tile_eco1`: SIGNOFF PASS (r15 RELEASE_TILE_VERDICT).
+- `cem_top_eco1`: SIGNOFF PASS (r15 RELEASE_TOP_VERDICT).
+- The project's own checks pass on release 1.1's netlists and parasitics (r15 RELEASE_CHECKS).
+- Nothing is pending. The bench's eight runs take about 50 s together, over the 40 s that sign-off
+  advises for its gate-level and mutant runs, which are slower for it (r15).
+
+For the integrator, nothing changes at the block's edge: only the GDS, Liberty, netlist and SPEF
+are new, and `make handoff` writes them with the release in every name (`build/handoff/cem_top-1.1/`),
+beside release 1.0's. The integration guide's section Release 1.1 gives the figures.
+
 ## Using the repository
 
 You need the machine's `signoff` command (the project's sign-off), the ASAP7 platform under
@@ -87,9 +117,11 @@ which also says which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants at both levels; the tile through global placement with its equivalence proof; the placed top; the early sign-off of both levels; the floorplan check and its self-test |
-| `make signoff` | rebuilds both levels to GDS, writes the hand-off views, runs `signoff run` on the tile and then the top, and runs the project's own checks |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode with every port delay as a number, and each workload's power and activity, for both levels in `build/handoff/` |
+| `make ci` | the test command: lock, design, bench, coverage and mutants at both levels; the tile through global placement with its equivalence proof; the placed top; the early sign-off of both levels; the floorplan check and its self-test; release 1.1's patch test and its lock, design and bench at both levels on the patched copy |
+| `make signoff` | rebuilds both levels of release 1.0 to GDS, then release 1.1's ECO, writes the hand-off views of both releases, runs `signoff run` on `cem_tile`, `cem_top`, `cem_tile_eco1` and `cem_top_eco1`, the project's own checks on both releases, and the test of release 1.1's patch |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode with every port delay as a number, and each workload's power and activity, for both levels of both releases in `build/handoff/` |
+| `make eco1-source`, `make eco1-patch-test` | release 1.1's patched copy of the sources, and the test that the patch applies exactly and changes nothing else |
+| `make tile-eco1-views`, `make top-eco1`, `make checks-eco1` | release 1.1's tile ECO with its views, its top, and the project's checks on it |
 | `make handoff-figures` | measures the integration guide's figures on the final layouts and rewrites its tables |
 | `make top-global-route` | the top through its global route alone, to judge a floorplan |
 | `make checks`, `make check-selftests` | the project's own checks, and each check run once on a damaged input |
