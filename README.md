@@ -71,8 +71,8 @@ Open, none of them a miss of a target:
   accepts (r13, integration guide).
 - Release 1.1's bench runs take about 50 s together, against the 40 s that sign-off advises, because
   the saturation run writes six whole profiles over the 100 MHz ring (r15).
-- Release 1.1's fold is defined by the RTL for states in which a lane both filters and maps, which
-  operation never reaches, and no run reaches them; the equivalence proofs cover them (r15).
+- Release 1.1's fold is defined by the RTL for states in which a lane both filters and maps. No
+  run reaches them, since operation never does, and only the equivalence proofs cover them (r15).
 
 ## Release 1.0
 
