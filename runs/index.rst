@@ -186,3 +186,14 @@ row, with the report lines behind it, is in the file named in the last column.
      - 4,963.9 (tile), 2,134.4 (top's own cells)
      - f02524d
      - r15_release_1_1_eco.rst
+   * - r16
+     - both
+     - release 1.1: clean ``make signoff`` (four configurations and both releases' checks) and ``--release`` on both ECO configurations, SIGNOFF PASS
+     - tile +21.0, top +138.5
+     - 0
+     - tile +12.6, top +10.1
+     - 0
+     - 0
+     - 4,963.9 (tile), 2,134.4 (top's own cells)
+     - 27adc98 (release 1.1)
+     - r16_release_1_1.rst

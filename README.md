@@ -98,9 +98,9 @@ every other cell locked. Release 1.0 had no spare cells, so the ECO places new c
 metal-only change. The top keeps every cell, wire and pin of release 1.0 and takes the patched
 tile's GDS and views.
 
-- `cem_tile_eco1`: SIGNOFF PASS (r15 RELEASE_TILE_VERDICT).
-- `cem_top_eco1`: SIGNOFF PASS (r15 RELEASE_TOP_VERDICT).
-- The project's own checks pass on release 1.1's netlists and parasitics (r15 RELEASE_CHECKS).
+- `cem_tile_eco1`: SIGNOFF PASS in r15, and again in the clean `make signoff` of 27adc98 and with `--release` (r16).
+- `cem_top_eco1`: SIGNOFF PASS in r15, and again in that `make signoff` and with `--release` (r16).
+- The project's own checks pass on release 1.1's netlists and parasitics (r15, r16), and so does the test of the patch.
 - Nothing is pending. The bench's eight runs take about 50 s together, over the 40 s that sign-off
   advises for its gate-level and mutant runs, which are slower for it (r15).
 
