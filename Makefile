@@ -19,12 +19,22 @@ help:
 	@echo "tile: tile-synth tile-floorplan tile-global-place tile-place tile-timing tile-cts tile-route tile-eco tile-final tile-image tile-views tile-equiv tile-early tile-ci"
 	@echo "top:  top-synth top-floorplan top-place top-cts top-route top-eco top-final top-image top-early top-check top-ci"
 	@echo "1.1:  eco1-source eco1-patch-test tile-eco1-synth tile-eco1 tile-eco1-final tile-eco1-views tile-eco1-image top-eco1 top-eco1-image checks-eco1 handoff-eco1"
-	@echo "all:  handoff signoff checks check-selftests"
+	@echo "1.2:  tile-1p2-STAGE top-1p2-STAGE (any stage above) checks-1p2 handoff-1p2 signoff-1.2 hold-diagnosis"
+	@echo "all:  handoff signoff signoff-1.0 signoff-1.1 checks check-selftests"
 	@echo "ci:   the continuous integration run"
 
 # Continuous integration: both levels' function checks, the tile through global placement and the placed top.
 ci:
 	scripts/ci.sh
+
+# A release's own layout settings, read by flow/tile/settings.tcl and flow/top/settings.tcl: make FLOW_RELEASE=1p2 ...
+FLOW_RELEASE ?=
+export FLOW_RELEASE
+RELEASE_SETTINGS := $(if $(FLOW_RELEASE),flow/tile/release_$(FLOW_RELEASE).tcl flow/top/release_$(FLOW_RELEASE).tcl)
+
+# The sign-off configurations that the early checks run, release 1.0's unless a release names its own.
+TILE_CONFIG ?= cem_tile
+TOP_CONFIG ?= cem_top
 
 ## Tile
 
@@ -34,18 +44,18 @@ TILE_REAL := $(shell realpath -m $(TILE_BUILD))
 TILE_RTL := rtl/cem_pkg.sv rtl/cem_clock_gate.sv $(sort $(wildcard rtl/cem_tile*.sv))
 TILE_PNG := build/$(TILE).png
 TILE_SDC := constraints/$(TILE).func.sdc
-TILE_LAYOUT_COMMON := $(TILE_SDC) flow/common/platform.tcl flow/common/design.tcl flow/common/checks.tcl flow/tile/settings.tcl
-TILE_CORNERS_COMMON := $(TILE_SDC) flow/common/corners.tcl flow/common/design.tcl flow/common/checks.tcl flow/common/summary.tcl flow/tile/settings.tcl
+TILE_LAYOUT_COMMON := $(TILE_SDC) flow/common/platform.tcl flow/common/design.tcl flow/common/checks.tcl flow/tile/settings.tcl $(RELEASE_SETTINGS)
+TILE_CORNERS_COMMON := $(TILE_SDC) flow/common/corners.tcl flow/common/design.tcl flow/common/checks.tcl flow/common/summary.tcl flow/tile/settings.tcl $(RELEASE_SETTINGS)
 
 TILE_SYNTH_KEY := $(call key,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl tools/tools.mk tools/count_cells.awk)
 TILE_FLOORPLAN_KEY := $(call key,$(TILE_LAYOUT_COMMON) flow/tile/floorplan.tcl flow/tile/pins.tcl flow/tile/pdn.tcl flow/common/scan_swap.tcl,$(TILE_SYNTH_KEY))
 TILE_GLOBAL_PLACE_KEY := $(call key,$(TILE_LAYOUT_COMMON) flow/tile/global_place.tcl flow/common/scan_stitch.tcl,$(TILE_FLOORPLAN_KEY))
-TILE_PLACE_KEY := $(call key,$(TILE_LAYOUT_COMMON) flow/tile/place.tcl,$(TILE_GLOBAL_PLACE_KEY))
+TILE_PLACE_KEY := $(call key,$(TILE_LAYOUT_COMMON) flow/tile/place.tcl flow/common/spare_cells.tcl,$(TILE_GLOBAL_PLACE_KEY))
 TILE_TIMING_KEY := $(call key,$(TILE_LAYOUT_COMMON) flow/tile/timing.tcl,$(TILE_PLACE_KEY))
-TILE_CTS_KEY := $(call key,$(TILE_CORNERS_COMMON) flow/tile/cts.tcl,$(TILE_PLACE_KEY))
-TILE_ROUTE_KEY := $(call key,$(TILE_CORNERS_COMMON) flow/tile/route.tcl,$(TILE_CTS_KEY))
+TILE_CTS_KEY := $(call key,$(TILE_CORNERS_COMMON) flow/tile/cts.tcl flow/common/clock_taps.tcl flow/common/scan_order.tcl flow/common/port_buffers.tcl,$(TILE_PLACE_KEY))
+TILE_ROUTE_KEY := $(call key,$(TILE_CORNERS_COMMON) flow/tile/route.tcl flow/common/port_buffers.tcl,$(TILE_CTS_KEY))
 TILE_ECO_KEY := $(call key,$(TILE_CORNERS_COMMON) flow/tile/eco.tcl flow/common/eco.tcl,$(TILE_ROUTE_KEY))
-TILE_FINAL_KEY := $(call key,$(TILE_CORNERS_COMMON) flow/tile/final.tcl flow/common/merge_gds.py,$(TILE_ECO_KEY))
+TILE_FINAL_KEY := $(call key,$(TILE_CORNERS_COMMON) flow/tile/final.tcl flow/common/merge_gds.py flow/common/spare_cells.tcl,$(TILE_ECO_KEY))
 TILE_IMAGE_KEY := $(call key,flow/common/image.tcl,$(TILE_FINAL_KEY))
 
 TILE_SYNTH := $(TILE_BUILD)/stamps/synth.$(TILE_SYNTH_KEY)
@@ -62,7 +72,7 @@ TILE_IMAGE := $(TILE_BUILD)/stamps/image.$(TILE_IMAGE_KEY)
 # The views are written from the latest tile stage: a later stage takes over by naming its database and stamp here.
 TILE_VIEWS_SOURCE := final/$(TILE)
 TILE_VIEWS_AFTER := $(TILE_FINAL)
-TILE_VIEWS_KEY := $(call key,$(TILE_SDC) flow/tile/settings.tcl flow/common/design.tcl flow/common/checks.tcl flow/tile/views.tcl,$(TILE_VIEWS_SOURCE) $(notdir $(TILE_VIEWS_AFTER)))
+TILE_VIEWS_KEY := $(call key,$(TILE_SDC) flow/tile/settings.tcl $(RELEASE_SETTINGS) flow/common/design.tcl flow/common/checks.tcl flow/tile/views.tcl,$(TILE_VIEWS_SOURCE) $(notdir $(TILE_VIEWS_AFTER)))
 TILE_VIEWS := $(TILE_BUILD)/stamps/views.$(TILE_VIEWS_KEY)
 
 .PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-timing tile-cts tile-route tile-eco tile-final tile-image tile-views tile-ci
@@ -174,7 +184,7 @@ TILE_EARLY_DEF ?= $(TILE_BUILD)/placed.def
 .PHONY: tile-early
 tile-early:
 	test -s $(TILE_EARLY_DEF)
-	signoff run signoff/$(TILE).toml --early $(TILE_EARLY_DEF)
+	signoff run signoff/$(TILE_CONFIG).toml --early $(TILE_EARLY_DEF)
 
 # Continuous integration: through global placement, its equivalence, the early sign-off and the floorplan check on it.
 tile-ci: $(TILE_GLOBAL_PLACE)
@@ -192,8 +202,8 @@ TOP_RTL := rtl/cem_pkg.sv rtl/cem_clock_gate.sv rtl/cem_sync.sv rtl/cem_reset_sy
   rtl/cem_config.sv rtl/cem_ring.sv rtl/cem_top.sv
 TOP_PNG := build/$(TOP).png
 TOP_SDC := constraints/$(TOP).func.sdc
-TOP_LAYOUT_COMMON := $(TOP_SDC) flow/common/platform.tcl flow/common/design.tcl flow/common/checks.tcl flow/top/settings.tcl
-TOP_CORNERS_COMMON := $(TOP_SDC) flow/common/corners.tcl flow/common/design.tcl flow/common/checks.tcl flow/common/summary.tcl flow/top/settings.tcl
+TOP_LAYOUT_COMMON := $(TOP_SDC) flow/common/platform.tcl flow/common/design.tcl flow/common/checks.tcl flow/top/settings.tcl $(RELEASE_SETTINGS)
+TOP_CORNERS_COMMON := $(TOP_SDC) flow/common/corners.tcl flow/common/design.tcl flow/common/checks.tcl flow/common/summary.tcl flow/top/settings.tcl $(RELEASE_SETTINGS)
 
 # The tile is a black box, read from its slow view, and the memories' views come last.
 MEMORY_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
@@ -201,11 +211,11 @@ TOP_MACRO_LIBS := $(TILE_BUILD)/views/$(TILE)_slow.lib $(MEMORY_LIBS)
 
 TOP_SYNTH_KEY := $(call key,$(TOP_RTL) $(TOP_SDC) $(MEMORY_LIBS) tools/synth.tcl tools/tools.mk tools/count_cells.awk,$(TILE_VIEWS_KEY))
 TOP_FLOORPLAN_KEY := $(call key,$(TOP_LAYOUT_COMMON) flow/top/floorplan.tcl flow/top/macros.tcl flow/top/pins.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl,$(TOP_SYNTH_KEY))
-TOP_PLACE_KEY := $(call key,$(TOP_LAYOUT_COMMON) flow/top/place.tcl flow/top/scan_stitch.tcl,$(TOP_FLOORPLAN_KEY))
-TOP_CTS_KEY := $(call key,$(TOP_CORNERS_COMMON) flow/top/cts.tcl flow/top/tile_clocks.tcl,$(TOP_PLACE_KEY))
-TOP_ROUTE_KEY := $(call key,$(TOP_CORNERS_COMMON) flow/top/global_route.tcl flow/top/route.tcl flow/top/tile_clocks.tcl,$(TOP_CTS_KEY))
+TOP_PLACE_KEY := $(call key,$(TOP_LAYOUT_COMMON) flow/top/place.tcl flow/top/scan_stitch.tcl flow/common/spare_cells.tcl flow/common/port_buffers.tcl,$(TOP_FLOORPLAN_KEY))
+TOP_CTS_KEY := $(call key,$(TOP_CORNERS_COMMON) flow/top/cts.tcl flow/top/tile_clocks.tcl flow/common/clock_taps.tcl flow/common/scan_order.tcl flow/common/port_buffers.tcl,$(TOP_PLACE_KEY))
+TOP_ROUTE_KEY := $(call key,$(TOP_CORNERS_COMMON) flow/top/global_route.tcl flow/top/route.tcl flow/top/tile_clocks.tcl flow/common/port_buffers.tcl,$(TOP_CTS_KEY))
 TOP_ECO_KEY := $(call key,$(TOP_CORNERS_COMMON) flow/top/eco.tcl flow/common/eco.tcl,$(TOP_ROUTE_KEY))
-TOP_FINAL_KEY := $(call key,$(TOP_CORNERS_COMMON) flow/top/final.tcl flow/top/merge_gds.py,$(TOP_ECO_KEY))
+TOP_FINAL_KEY := $(call key,$(TOP_CORNERS_COMMON) flow/top/final.tcl flow/top/merge_gds.py flow/common/spare_cells.tcl,$(TOP_ECO_KEY))
 TOP_IMAGE_KEY := $(call key,flow/top/picture.tcl,$(TOP_FINAL_KEY))
 
 TOP_SYNTH := $(TOP_BUILD)/stamps/synth.$(TOP_SYNTH_KEY)
@@ -293,7 +303,7 @@ $(TOP_IMAGE): | $(TOP_FINAL)
 TOP_EARLY_DEF ?= $(TOP_BUILD)/placed.def
 top-early:
 	test -s $(TOP_EARLY_DEF)
-	signoff run -j 4 signoff/$(TOP).toml --early $(TOP_EARLY_DEF)
+	signoff run -j 4 signoff/$(TOP_CONFIG).toml --early $(TOP_EARLY_DEF)
 
 # Floorplan and scan check of a placed DEF, and its self-test.
 TOP_CHECK_DEF ?= $(TOP_BUILD)/placed.def
@@ -360,6 +370,7 @@ check_design_environment = $(check_environment) SIMULATE_ACTIVITY=$(SIMULATE_ACT
 .PHONY: check-power-selftest check-gating-selftest check-vt-selftest check-utilization-selftest check-flat-timing-selftest
 checks: check-power check-gating check-vt check-utilization check-flat-timing
 check-selftests: check-power-selftest check-gating-selftest check-vt-selftest check-utilization-selftest check-flat-timing-selftest
+check-selftests: check-hold-cells-selftest check-macro-places-selftest
 
 # Idle, partial and full-load standard-cell power from the bench's runs on the netlists; figures in build/checks/power/power.txt.
 check-power:
@@ -534,6 +545,63 @@ checks-eco1:
 	  CHECK_TILE_RUN=build/signoff/$(TILE_ECO1) CHECK_TOP_RUN=build/signoff/$(TOP_ECO1) CHECK_SOURCE=$(ECO1_SRC) \
 	  CHECK_TILE_DEF=$(TILE_ECO1_BUILD)/final/$(TILE).def CHECK_TOP_DEF=$(TOP_ECO1_BUILD)/final/$(TOP).def TILE_BUILD=$(TILE_ECO1_BUILD)
 
+## Release 1.2
+
+# Release 1.2 is release 1.1's function implemented again from synthesis, on release 1.1's patched sources, with spare cells,
+# scan chains ordered by clock arrival and the settings of flow/tile/release_1p2.tcl and flow/top/release_1p2.tcl. The stages
+# above build it in folders of their own: make tile-1p2-final, top-1p2-final, tile-1p2-ci and so on.
+TILE_1P2_BUILD := build/cem_tile_1p2
+TOP_1P2_BUILD := build/cem_top_1p2
+release_1p2 = $(MAKE) FLOW_RELEASE=1p2 TILE_BUILD=$(TILE_1P2_BUILD) TOP_BUILD=$(TOP_1P2_BUILD) \
+  TILE_CONFIG=cem_tile_1p2 TOP_CONFIG=cem_top_1p2 TILE_PNG=build/cem_tile_1p2.png TOP_PNG=build/cem_top_1p2.png \
+  TILE_RTL='$(addprefix $(ECO1_SRC)/,$(TILE_RTL))' TOP_RTL='$(addprefix $(ECO1_SRC)/,$(TOP_RTL))'
+
+.PHONY: tile-1p2-% top-1p2-%
+tile-1p2-%: | $(ECO1_SRC_STAMP)
+	$(release_1p2) tile-$*
+
+top-1p2-%: | $(ECO1_SRC_STAMP)
+	$(release_1p2) top-$*
+
+# The project's checks on release 1.2: its netlists, RTL, bench and model, its own sign-off runs' parasitics and chains, its
+# memories against release 1.1's places, and the hold cells of both levels against the release's limit of 500 a level.
+.PHONY: checks-1p2
+checks-1p2: | $(ECO1_SRC_STAMP)
+	$(MAKE) -k checks check-hold-cells check-macro-places CHECKS_BUILD=build/checks_1p2 \
+	  CHECK_TILE_NETLIST=$(TILE_1P2_BUILD)/final/$(TILE).v CHECK_TOP_NETLIST=$(TOP_1P2_BUILD)/final/$(TOP).v \
+	  CHECK_TOP_FINAL=$(TOP_1P2_BUILD)/final/$(TOP).v CHECK_RTL='$(addprefix $(ECO1_SRC)/,$(CHECK_RTL))' \
+	  CHECK_TILE_RUN=build/signoff/cem_tile_1p2 CHECK_TOP_RUN=build/signoff/cem_top_1p2 CHECK_SOURCE=$(ECO1_SRC) \
+	  CHECK_TILE_DEF=$(TILE_1P2_BUILD)/final/$(TILE).def CHECK_TOP_DEF=$(TOP_1P2_BUILD)/final/$(TOP).def TILE_BUILD=$(TILE_1P2_BUILD) \
+	  CHECK_TILE_CHAINS=$(TILE_1P2_BUILD)/scan_chains.txt CHECK_STITCH_LOG=$(TOP_1P2_BUILD)/logs/place.log \
+	  CHECK_CHAINS=$(TOP_1P2_BUILD)/scan_chains.txt \
+	  CHECK_TILE_DB=$(TILE_1P2_BUILD)/final/$(TILE).odb CHECK_TOP_DB=$(TOP_1P2_BUILD)/final/$(TOP).odb
+
+# Hold cells of both levels by group, against CHECK_HOLD_LIMIT (500), and the self-test, which needs release 1.1's tile.
+.PHONY: check-hold-cells check-hold-cells-selftest check-macro-places check-macro-places-selftest
+check-hold-cells:
+	$(check_environment) CHECK_SCRATCH=$(CHECKS_BUILD)/hold_cells scripts/check_hold_cells.sh
+
+check-hold-cells-selftest:
+	$(check_environment) CHECK_SCRATCH=$(CHECKS_BUILD)/hold_cells_selftest scripts/test_check_hold_cells.sh
+
+# The memories of release 1.2's top against release 1.1's places, and the self-test.
+check-macro-places:
+	CHECK_SCRATCH=$(CHECKS_BUILD)/macro_places scripts/check_macro_places.sh
+
+check-macro-places-selftest:
+	CHECK_SCRATCH=$(CHECKS_BUILD)/macro_places_selftest scripts/test_check_macro_places.sh
+
+# Hold cells traced to the register pairs they serve, with both clock paths, on routed layouts: release 1.1's by default, or
+# make hold-diagnosis DIAG_TILE_DB=... DIAG_TOP_DB=... DIAG_TILE_BUILD=... DIAG_OUT=... Reports in DIAG_OUT.
+DIAG_TILE_DB ?= $(TILE_ECO1_BUILD)/final/$(TILE).odb
+DIAG_TOP_DB ?= $(TOP_BUILD)/final/$(TOP).odb
+DIAG_TILE_BUILD ?= $(TILE_ECO1_BUILD)
+DIAG_OUT ?= build/hold_diagnosis/release_1.1
+.PHONY: hold-diagnosis
+hold-diagnosis:
+	LAYOUT='$(call layout,)' DIAG_DB=$(DIAG_TILE_DB) DIAG_SCRATCH=$(DIAG_OUT) scripts/hold_diagnosis.sh tile
+	LAYOUT='$(call layout,)' DIAG_DB=$(DIAG_TOP_DB) DIAG_SCRATCH=$(DIAG_OUT) TILE_BUILD=$(DIAG_TILE_BUILD) scripts/hold_diagnosis.sh top
+
 ## Hand-off and sign-off
 
 HANDOFF := build/handoff
@@ -639,18 +707,96 @@ $(HANDOFF_ECO1_POWER_STAMP): | $(TILE_ECO1_FINAL) $(TOP_ECO1_FINAL) $(ECO1_SRC_S
 	done
 	touch $@
 
+# Release 1.2's views, written and named as release 1.1's are: build/handoff/cem_tile-1.2/cem_tile-1.2.gds and so on, with
+# each level's list of spare cells beside them.
+HANDOFF_1P2_STAGE := $(HANDOFF_WORK)/release_1.2
+HANDOFF_1P2_KEY = $(call key,$(HANDOFF_SCRIPTS) flow/tile/settings.tcl flow/top/settings.tcl flow/tile/release_1p2.tcl \
+  flow/top/release_1p2.tcl $(wildcard constraints/*.sdc) $(wildcard $(TILE_1P2_BUILD)/final/$(TILE).def $(TOP_1P2_BUILD)/final/$(TOP).def))
+HANDOFF_1P2_POWER_KEY = $(call key,scripts/handoff_power.sh scripts/check_power.sh scripts/check_power.tcl scripts/check_common.sh \
+  tools/activity.sh tests/power_window.sv $(wildcard $(TILE_1P2_BUILD)/final/$(TILE).def $(TOP_1P2_BUILD)/final/$(TOP).def),$(ECO1_SRC_KEY))
+handoff: handoff-1p2
+
+.PHONY: handoff-1p2 handoff-1p2-views handoff-1p2-power
+handoff-1p2: | $(ECO1_SRC_STAMP)
+	$(release_1p2) tile-views top-final
+	$(MAKE) handoff-1p2-views handoff-1p2-power
+
+handoff-1p2-views: $(HANDOFF)/stamps/handoff_1p2.$(HANDOFF_1P2_KEY)
+handoff-1p2-power: $(HANDOFF)/stamps/power_1p2.$(HANDOFF_1P2_POWER_KEY)
+
+$(HANDOFF)/stamps/handoff_1p2.%:
+	$(call begin,$(HANDOFF),handoff_1p2)
+	rm -rf $(HANDOFF_1P2_STAGE) $(HANDOFF)/$(TILE)-1.2 $(HANDOFF)/$(TOP)-1.2
+	for level in $(TILE) $(TOP); do \
+	  for corner in slow typical fast; do \
+	    BUILD=build/$${level}_1p2 TILE_BUILD=$(TILE_1P2_BUILD) HANDOFF_LEVEL=$$level HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_1P2_STAGE)/$$level \
+	      $(call layout,flow/common/handoff.tcl) 2>&1 | tee $(HANDOFF)/logs/$$level-1.2.$$corner.log; \
+	  done; \
+	  for mode in func shift; do \
+	    BUILD=build/$${level}_1p2 TILE_BUILD=$(TILE_1P2_BUILD) HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF_1P2_STAGE)/$$level \
+	      HANDOFF_WORK=$(HANDOFF_WORK)/sdc_1.2 $(call layout,flow/common/handoff_sdc.tcl) 2>&1 | tee $(HANDOFF)/logs/$$level-1.2.$$mode.sdc.log; \
+	  done; \
+	  cp build/$${level}_1p2/final/$$level.gds build/$${level}_1p2/final/$$level.v $(HANDOFF_1P2_STAGE)/$$level/; \
+	  cp build/$${level}_1p2/final/spare_cells.txt $(HANDOFF_1P2_STAGE)/$$level/$${level}_spare_cells.txt; \
+	done
+	LAYOUT='$(call layout,)' HANDOFF_DIR=$(HANDOFF_1P2_STAGE) HANDOFF_WORK=$(HANDOFF_WORK)/sdc_1.2 \
+	  HANDOFF_TILE_BUILD=$(TILE_1P2_BUILD) HANDOFF_TOP_BUILD=$(TOP_1P2_BUILD) TILE_BUILD=$(TILE_1P2_BUILD) \
+	  scripts/handoff_sdc_test.sh 2>&1 | tee $(HANDOFF)/logs/sdc_test-1.2.log
+	for level in $(TILE) $(TOP); do \
+	  mkdir -p $(HANDOFF)/$$level-1.2; \
+	  for file in $(HANDOFF_1P2_STAGE)/$$level/$$level[._]*; do \
+	    name=$$(basename $$file); \
+	    target=$(HANDOFF)/$$level-1.2/$$level-1.2$${name#$$level}; \
+	    case $$name in \
+	      *.lib) sed -E "s/^library \($${level}_([a-z]+)\)/library ($${level}_1_2_\1)/" $$file > $$target ;; \
+	      *) cp $$file $$target ;; \
+	    esac; \
+	  done; \
+	done
+	ls -l $(HANDOFF)/$(TILE)-1.2 $(HANDOFF)/$(TOP)-1.2
+	touch $@
+
+# Power and activity of the three workloads on release 1.2, with the parasitics of its sign-off runs where those were made.
+$(HANDOFF)/stamps/power_1p2.%: | $(ECO1_SRC_STAMP)
+	$(call begin,$(HANDOFF),power_1p2)
+	rm -rf $(HANDOFF_WORK)/power_1.2_out
+	$(check_design_environment) CHECK_TILE_NETLIST=$(TILE_1P2_BUILD)/final/$(TILE).v CHECK_TOP_NETLIST=$(TOP_1P2_BUILD)/final/$(TOP).v \
+	  CHECK_TILE_RUN=build/signoff/cem_tile_1p2 CHECK_TOP_RUN=build/signoff/cem_top_1p2 CHECK_SOURCE=$(ECO1_SRC) TILE_BUILD=$(TILE_1P2_BUILD) \
+	  CHECK_SCRATCH=$(HANDOFF_WORK)/power_1.2 HANDOFF_DIR=$(HANDOFF_WORK)/power_1.2_out scripts/handoff_power.sh 2>&1 | tee $(HANDOFF)/logs/power-1.2.log
+	for level in $(TILE) $(TOP); do \
+	  mkdir -p $(HANDOFF)/$$level-1.2; \
+	  rm -rf $(HANDOFF)/$$level-1.2/power; \
+	  cp -r $(HANDOFF_WORK)/power_1.2_out/$$level/power $(HANDOFF)/$$level-1.2/power; \
+	done
+	touch $@
+
 # Measure the integration guide's figures on the final layouts and rewrite its tables, naming the runs in HANDOFF_RUNS.
 handoff-figures: | $(HANDOFF_STAMP) $(HANDOFF_POWER_STAMP)
 	LAYOUT='$(call layout,)' HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK)/figures HANDOFF_RUNS='$(HANDOFF_RUNS)' \
 	  scripts/handoff_figures.sh 2>&1 | tee $(HANDOFF)/logs/figures.log
 
-# Rebuild both levels of release 1.0 to GDS, run the sign-off command on the tile and then the top, and the project's own
-# checks, then the same for release 1.1's ECO, and the test of its patch.
-signoff: $(HANDOFF_STAMP) $(HANDOFF_ECO1_STAMP)
+# Rebuild every release to GDS, then run the sign-off command on each release's tile and top, one run at a time, each release
+# with the project's own checks: release 1.0, release 1.1's ECO with the test of its patch, and release 1.2.
+# make signoff-1.2 rebuilds and signs off the newest release alone.
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2
+signoff: $(HANDOFF_STAMP) $(HANDOFF_ECO1_STAMP) handoff-1p2
+	$(MAKE) signoff-1.0
+	$(MAKE) signoff-1.1
+	$(MAKE) signoff-1.2
+
+signoff-1.0: $(HANDOFF_STAMP)
 	signoff run signoff/$(TILE).toml -j 4
 	signoff run signoff/$(TOP).toml -j 4
 	$(MAKE) -k checks
+
+signoff-1.1: $(HANDOFF_ECO1_STAMP)
 	signoff run signoff/$(TILE_ECO1).toml -j 4
 	signoff run signoff/$(TOP_ECO1).toml -j 4
 	$(MAKE) -k checks-eco1
 	$(MAKE) eco1-patch-test
+
+signoff-1.2: handoff-1p2
+	$(MAKE) top-eco1
+	signoff run signoff/cem_tile_1p2.toml -j 4
+	signoff run signoff/cem_top_1p2.toml -j 4
+	$(MAKE) -k checks-1p2

@@ -420,6 +420,9 @@ proc check_macro_orientation {} {
   return [list [expr {![llength $problems]}] $value "against the west edge, pins facing east (MY), per pair u_hist_2k, u_prof_k, u_hist_2k+1" $problems]
 }
 
+# Return whether an instance is a spare cell, which stays off the chains with its inputs tied until a change takes it.
+proc is_spare {inst} { return [string match spare_* [$inst getName]] }
+
 # Walk every chain from scan_in to scan_out, and hold every test enable to scan_en.
 proc check_chains {} {
   global block
@@ -429,7 +432,7 @@ proc check_chains {} {
   set unstitched 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![is_flop $master]} continue
+    if {![is_flop $master] || [is_spare $inst]} continue
     if {![is_scan_flop $master]} {
       incr plain
       lappend problems "[$inst getName] is a [$master getName], not a scan flop"
@@ -511,6 +514,7 @@ proc check_chains {} {
   set loose 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[is_spare $inst]} continue
     if {[string match ICG* [$master getName]]} {
       incr gates
     } elseif {![is_scan_flop $master] && !([$master isBlock] && [$master findMTerm scan_en] ne "NULL")} {

@@ -57,8 +57,10 @@ else
 fi
 echo "scan: netlist from $netlist"
 prepare_netlist "$netlist" "$scratch/netlist.v" || fail "cannot read a netlist from $netlist"
-flops=$(grep -cE '^ +SDFH[A-Za-z0-9]*_ASAP7_75t_R ' "$scratch/netlist.v")
-echo "scan: $top netlist holds $flops scan flops"
+# Spare flops stay off the chains with their inputs tied, so they are counted apart.
+flops=$(grep -E '^ +SDFH[A-Za-z0-9]*_ASAP7_75t_R ' "$scratch/netlist.v" | grep -cvE '^ +[A-Za-z0-9_]+ spare_')
+spares=$(grep -E '^ +SDFH[A-Za-z0-9]*_ASAP7_75t_R spare_' "$scratch/netlist.v" | wc -l)
+echo "scan: $top netlist holds $flops scan flops and $spares spare flops"
 
 # chain lengths and flops from the reports
 test -s "$tile_report" || fail "no tile chain report at $tile_report"

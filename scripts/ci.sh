@@ -29,17 +29,22 @@ for level in cem_top cem_tile; do
   eval "pid_$level=$!"
 done
 
-# Apply release 1.1's patch to a copy of the sources, test it, and run the function checks of its ECO on the copy in the background.
-echo "ci: applying and testing release 1.1's patch, then lock, design and bench of its ECO"
+# Apply release 1.1's patch to a copy of the sources and test it, then run the function checks of release 1.2, which is built
+# from that copy, in the background. Release 1.1's ECO configurations read the same copy.
+echo "ci: applying and testing release 1.1's patch, then lock, design and bench of release 1.2"
+make eco1-source > build/ci/eco1_source.log 2>&1
+record eco1_source $?
 (
-  make eco1-source eco1-patch-test &&
-    signoff run signoff/cem_tile_eco1.toml --only lock,design,bench -j 2 --out build/signoff/ci_cem_tile_eco1 &&
-    signoff run signoff/cem_top_eco1.toml --only lock,design,bench -j 2 --out build/signoff/ci_cem_top_eco1
-) > build/ci/eco1.log 2>&1 &
+  make eco1-patch-test &&
+    signoff run signoff/cem_tile_1p2.toml --only lock,design,bench -j 2 --out build/signoff/ci_cem_tile_1p2 &&
+    signoff run signoff/cem_top_1p2.toml --only lock,design,bench -j 2 --out build/signoff/ci_cem_top_1p2
+) > build/ci/release_1p2.log 2>&1 &
 pid_eco1=$!
 
-# Run the flow checks in the foreground.
-for target in tile-ci top-ci; do
+# Run the flow checks of the newest release in the foreground: the tile through global placement with its equivalence proof,
+# its early sign-off and floorplan check, and the top placed on that tile's views with its own. Release 1.0's and 1.1's
+# placements are left to make signoff, to keep the run near 20 minutes.
+for target in tile-1p2-ci top-1p2-ci; do
   echo "ci: running make $target"
   make $target > build/ci/$target.log 2>&1
   record $target $?
@@ -56,8 +61,8 @@ done
 
 wait "$pid_eco1"
 status=$?
-tail -n 12 build/ci/eco1.log
-record eco1 $status
+tail -n 12 build/ci/release_1p2.log
+record release_1p2 $status
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

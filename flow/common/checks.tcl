@@ -86,7 +86,7 @@ proc next_on_chain {net {depth 0}} {
   return {}
 }
 
-# Trace each chain from scan_in to scan_out. Stop unless every scan flop lies on one and each chain passes its data on unchanged.
+# Trace each chain from scan_in to scan_out. Stop unless every scan flop but the spares lies on one and each chain passes its data on unchanged.
 # Write the chains as traced: a flop marked inverted holds the complement of the bit shifted in for it.
 proc check_scan_chains {chains file} {
   set block [ord::get_db_block]
@@ -117,7 +117,7 @@ proc check_scan_chains {chains file} {
   }
   set flops 0
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { incr flops }
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { incr flops }
   }
   close $listing
   if {$stitched != $flops} { error "scan: $stitched of $flops scan flops lie on the chains" }

@@ -119,7 +119,7 @@ if {min([worst_slack -min -scene slow], [worst_slack -min -scene fast]) < $eco_h
     lappend locked [$inst getName]
   }
   unset_dont_use $hold_delay_cells
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
   set_dont_use $hold_delay_cells
 }
 

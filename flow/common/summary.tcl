@@ -7,12 +7,14 @@ proc write_summary {stage reports} {
   set cells 0
   set area 0.0
   set clock_buffers 0
+  set hold_cells 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
     incr cells
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} { incr clock_buffers }
+    if {[string match hold* [$inst getName]]} { incr hold_cells }
   }
   set core [$block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
@@ -26,9 +28,15 @@ proc write_summary {stage reports} {
     append clocks "$scene corner\n$latency\n$skew\n$hold_skew\n"
   }
 
+  # Price the clock network at the slow corner with the timer's default activity, to compare trees, not to sign off power.
+  with_output_to_variable power { report_power -scene slow }
+  if {![regexp -line {^Clock\s+\S+\s+\S+\s+\S+\s+(\S+)} $power -> clock_power]} { error "summary: no clock line in the power report" }
+
   set figures [list \
     cells $cells \
     clock_buffers $clock_buffers \
+    clock_power_mw [format %.3f [expr {1000.0 * $clock_power}]] \
+    hold_cells $hold_cells \
     cell_area_um2 [format %.1f $area] \
     utilization_pct [format %.1f [expr {100.0 * $area / $core_area}]] \
     setup_slack_slow_ps [format %.1f [worst_slack -max -scene slow]] \

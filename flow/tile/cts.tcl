@@ -3,8 +3,10 @@
 source flow/tile/settings.tcl
 source flow/common/corners.tcl
 source flow/common/checks.tcl
+source flow/common/port_buffers.tcl
 source flow/common/summary.tcl
 source flow/common/clock_taps.tcl
+source flow/common/scan_order.tcl
 puts "clock tree: $design in $build"
 
 read_db $build/placed.odb
@@ -16,11 +18,12 @@ read_constraints $sdc
 
 # Put a buffer on every input port that meets logic, so that each port sees one known load.
 buffer_ports -inputs
+if {$port_delay_buffers} { keep_port_buffers $port_buffer_cell }
 detailed_placement
 estimate_parasitics -placement
 
 # Build one tree on clk_core through the clock gates. Bound the skew, or the builder spends it on data paths and the port registers drift from the mean.
-clock_tree_synthesis -max_skew $clock_max_skew
+clock_tree_synthesis -max_skew $clock_max_skew {*}$clock_tree_options
 set reports $build/reports
 file mkdir $reports
 report_clock_latency -digits 1
@@ -39,6 +42,15 @@ foreach name $port_register_gates {
 }
 detailed_placement
 
+# Stitch the chains again by clock arrival, now that the tree is built.
+if {$scan_order_by_clock} {
+  estimate_parasitics -placement
+  set chains {}
+  for {set chain 0} {$chain < $scan_chains} {incr chain} { lappend chains $chain }
+  order_scan_by_clock $chains
+  detailed_placement
+}
+
 # Read the constraints again, so that the port budgets count from the tree's mean arrival.
 set ::clock_tree_built 1
 read_constraints $sdc
@@ -48,8 +60,9 @@ write_summary cts_tree $reports
 # repair setup, then hold at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+if {$port_delay_buffers} { size_port_buffers $hold_margin $setup_margin }
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 set_dont_use $hold_delay_cells
 detailed_placement
 improve_placement

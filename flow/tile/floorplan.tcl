@@ -34,6 +34,12 @@ set row_height [expr {double([$row getHeight]) / $dbu}]
 set core_area [expr {$cell_area / $utilization}]
 set core_height [expr {ceil(sqrt($core_area * $aspect) / (2 * $row_height)) * 2 * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / $width_step) * $width_step}]
+
+# Keep an earlier release's core where the release's settings give one, so that the tile drops in for that release.
+if {[llength $core_size]} {
+  lassign $core_size core_width core_height
+  puts [format "floorplan: core of %.3f x %.3f um kept from an earlier release" $core_width $core_height]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" $cell_area $core_width $core_height $die_width $die_height]

@@ -9,6 +9,12 @@ read_db $build/global_place.odb
 source flow/common/design.tcl
 read_constraints $sdc
 
+# spare cells
+if {$spare_cells} {
+  source flow/common/spare_cells.tcl
+  insert_spare_cells $spare_group $spare_clock $spare_pitch $spare_dense_pitch $spare_dense_cells $spare_flop_every
+}
+
 # repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

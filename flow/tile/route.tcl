@@ -3,6 +3,7 @@
 source flow/tile/settings.tcl
 source flow/common/corners.tcl
 source flow/common/checks.tcl
+source flow/common/port_buffers.tcl
 source flow/common/summary.tcl
 puts "routing: $design in $build"
 
@@ -30,8 +31,9 @@ write_summary global_route $reports
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+if {$port_delay_buffers} { size_port_buffers $hold_margin $setup_margin }
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 set_dont_use $hold_delay_cells
 detailed_placement
 check_placement -verbose

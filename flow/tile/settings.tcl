@@ -72,3 +72,15 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 # worse than the tile alone does, and the sign-off extraction differs a little from the flow's.
 set eco_setup_margin 0
 set eco_hold_margin 10
+
+# Release 1.2 and later: spare cells, scan order by clock arrival, port buffers as delay cells, and the release's own settings,
+# which take over from those above.
+set spare_cells 0
+set scan_order_by_clock 0
+set port_delay_buffers 0
+set core_size {}
+set hold_repair_options {}
+set clock_tree_options {}
+if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) ne ""} {
+  source flow/tile/release_$::env(FLOW_RELEASE).tcl
+}

@@ -3,8 +3,10 @@
 source flow/top/settings.tcl
 source flow/common/corners.tcl
 source flow/common/checks.tcl
+source flow/common/port_buffers.tcl
 source flow/common/summary.tcl
 source flow/common/clock_taps.tcl
+source flow/common/scan_order.tcl
 puts "clock tree: $design in $build"
 
 # Read the macros' views at both corners. The memories have a typical view alone, which serves both.
@@ -41,7 +43,7 @@ foreach iterm $memory_clocks { $iterm disconnect }
 puts "clock tree: [llength $memory_clocks] memory clock pins held back"
 
 # Build both trees. The tiles' clock pins count with the insertion delay of their timing view, so each is driven that much earlier than the top's registers.
-clock_tree_synthesis -max_skew $clock_max_skew
+clock_tree_synthesis -max_skew $clock_max_skew {*}$clock_tree_options
 
 # Return whether a net reaches clk_core through buffers and inverters alone.
 proc ungated {net} {
@@ -158,6 +160,13 @@ source flow/top/tile_clocks.tcl
 balance_tile_clocks {estimate_parasitics -placement}
 detailed_placement
 estimate_parasitics -placement
+
+# Stitch the top's own chains again by clock arrival, now that the tree is built.
+if {$scan_order_by_clock} {
+  order_scan_by_clock [dict values $scan_domains]
+  detailed_placement
+  estimate_parasitics -placement
+}
 write_summary cts_tree $reports
 
 # Buffer scan_en amid the first level of its tree. Port repair leaves a port under case analysis alone, and the port by itself
@@ -174,8 +183,9 @@ estimate_parasitics -placement
 # repair setup, then hold at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+if {$port_delay_buffers} { size_port_buffers $hold_margin $setup_margin }
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 set_dont_use $hold_delay_cells
 detailed_placement
 check_placement -verbose

@@ -42,6 +42,12 @@ write_def $final/$design.def
 write_verilog -remove_cells $fill_cells $final/$design.v
 puts "final: wrote $final/$design.def"
 
+# spare cells
+if {$spare_cells} {
+  source flow/common/spare_cells.tcl
+  write_spare_list $final/spare_cells.txt
+}
+
 # timing on extracted wires, a report at each corner
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 foreach scene {slow fast} {

@@ -3,6 +3,7 @@
 source flow/top/settings.tcl
 source flow/common/corners.tcl
 source flow/common/checks.tcl
+source flow/common/port_buffers.tcl
 source flow/common/summary.tcl
 puts "global route: $design in $build"
 

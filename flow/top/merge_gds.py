@@ -105,5 +105,8 @@ missing = sorted(name for name in masters - replaced if not name.startswith("VIA
 if missing:
     sys.exit(f"gds: no layout for {len(missing)} cells, such as {', '.join(missing[:5])}")
 
-layout.write(gds_file)
+# Write no time stamps, so that a rebuild gives the same file.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_file, options)
 print(f"gds: wrote {gds_file} with {len(replaced & kit.keys())} cells from the kit")

@@ -42,9 +42,19 @@ foreach inst [$block getInsts] {
 }
 puts "placement: $pulled cells pulled back from the column of tiles"
 
+# Spread the spare cells over the strip's rows alone, after the chains are stitched, so that no spare flop is on one.
+if {$spare_cells} {
+  source flow/common/spare_cells.tcl
+  insert_spare_cells $spare_group $spare_clock $spare_pitch $spare_dense_pitch $spare_dense_cells $spare_flop_every $column_west
+}
+
 # Give every port a buffer of its own, then mend slew, load and fan-out.
 estimate_parasitics -placement
 buffer_ports
+if {$port_delay_buffers} {
+  source flow/common/port_buffers.tcl
+  keep_port_buffers $port_buffer_cell
+}
 repair_design
 detailed_placement
 

@@ -1,0 +1,84 @@
+# Filter tile of release 1.2: release 1.1's function implemented again, with spare cells and lower power
+include = "signoff/cem_tile.limits.toml"
+name = "cem_tile_1p2"
+design = "designs/cem_tile_1p2.json"
+
+[files]
+synth = "build/cem_tile_1p2/synth/cem_tile.v"
+def = "build/cem_tile_1p2/final/cem_tile.def"
+gds = "build/cem_tile_1p2/final/cem_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cem_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cem_tile.shift.sdc"]
+
+# memories of the surrounding top, simulated by the bench
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["build/eco1/src/rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["build/eco1/src/rtl/models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+# port budgets from the top's paths
+[[timing.port]]
+name = ["sym_valid", "sym_data*", "nbr_lo_*", "nbr_hi_*"]
+input_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["hist_data*"]
+input_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["prof_data*", "prof_load", "ctl_bypass", "rst_core_n"]
+input_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["dac_valid", "dac_code*"]
+output_ns = [0.0, 0.4]
+load_ff = 2
+
+[[timing.port]]
+name = ["scan_in*", "scan_en"]
+input_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 2.0]
+load_ff = 2
+
+[[timing.port]]
+name = ["clk_core"]
+driver = "BUFx4_ASAP7_75t_R"
+
+# Power and static drop at full load: the workload's steady window, on a middle lane with both neighbours.
+[power]
+workload = "+test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+
+# Release 1.1's routed tile, whose ports, pins, pin order and outline release 1.2 keeps as a drop-in replacement.
+[frozen]
+start = "build/cem_tile_eco1/final/cem_tile.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 is placed and routed again inside release 1.1's outline, behind the same pins"
+
+# Full-load power 5% under release 1.1's 23.68 mW, on the same lane and window
+[[goal]]
+figure = "power_mw"
+max = 22.50
