@@ -30,7 +30,8 @@ ci:
 # A release's own layout settings, read by flow/tile/settings.tcl and flow/top/settings.tcl: make FLOW_RELEASE=1p2 ...
 FLOW_RELEASE ?=
 export FLOW_RELEASE
-RELEASE_SETTINGS := $(if $(FLOW_RELEASE),flow/tile/release_$(FLOW_RELEASE).tcl flow/top/release_$(FLOW_RELEASE).tcl)
+TILE_RELEASE_SETTINGS := $(if $(FLOW_RELEASE),flow/tile/release_$(FLOW_RELEASE).tcl)
+TOP_RELEASE_SETTINGS := $(if $(FLOW_RELEASE),flow/top/release_$(FLOW_RELEASE).tcl)
 
 # The sign-off configurations that the early checks run, release 1.0's unless a release names its own.
 TILE_CONFIG ?= cem_tile
@@ -44,8 +45,8 @@ TILE_REAL := $(shell realpath -m $(TILE_BUILD))
 TILE_RTL := rtl/cem_pkg.sv rtl/cem_clock_gate.sv $(sort $(wildcard rtl/cem_tile*.sv))
 TILE_PNG := build/$(TILE).png
 TILE_SDC := constraints/$(TILE).func.sdc
-TILE_LAYOUT_COMMON := $(TILE_SDC) flow/common/platform.tcl flow/common/design.tcl flow/common/checks.tcl flow/tile/settings.tcl $(RELEASE_SETTINGS)
-TILE_CORNERS_COMMON := $(TILE_SDC) flow/common/corners.tcl flow/common/design.tcl flow/common/checks.tcl flow/common/summary.tcl flow/tile/settings.tcl $(RELEASE_SETTINGS)
+TILE_LAYOUT_COMMON := $(TILE_SDC) flow/common/platform.tcl flow/common/design.tcl flow/common/checks.tcl flow/tile/settings.tcl $(TILE_RELEASE_SETTINGS)
+TILE_CORNERS_COMMON := $(TILE_SDC) flow/common/corners.tcl flow/common/design.tcl flow/common/checks.tcl flow/common/summary.tcl flow/tile/settings.tcl $(TILE_RELEASE_SETTINGS)
 
 TILE_SYNTH_KEY := $(call key,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl tools/tools.mk tools/count_cells.awk)
 TILE_FLOORPLAN_KEY := $(call key,$(TILE_LAYOUT_COMMON) flow/tile/floorplan.tcl flow/tile/pins.tcl flow/tile/pdn.tcl flow/common/scan_swap.tcl,$(TILE_SYNTH_KEY))
@@ -72,7 +73,7 @@ TILE_IMAGE := $(TILE_BUILD)/stamps/image.$(TILE_IMAGE_KEY)
 # The views are written from the latest tile stage: a later stage takes over by naming its database and stamp here.
 TILE_VIEWS_SOURCE := final/$(TILE)
 TILE_VIEWS_AFTER := $(TILE_FINAL)
-TILE_VIEWS_KEY := $(call key,$(TILE_SDC) flow/tile/settings.tcl $(RELEASE_SETTINGS) flow/common/design.tcl flow/common/checks.tcl flow/tile/views.tcl,$(TILE_VIEWS_SOURCE) $(notdir $(TILE_VIEWS_AFTER)))
+TILE_VIEWS_KEY := $(call key,$(TILE_SDC) flow/tile/settings.tcl $(TILE_RELEASE_SETTINGS) flow/common/design.tcl flow/common/checks.tcl flow/tile/views.tcl,$(TILE_VIEWS_SOURCE) $(notdir $(TILE_VIEWS_AFTER)))
 TILE_VIEWS := $(TILE_BUILD)/stamps/views.$(TILE_VIEWS_KEY)
 
 .PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-timing tile-cts tile-route tile-eco tile-final tile-image tile-views tile-ci
@@ -202,8 +203,8 @@ TOP_RTL := rtl/cem_pkg.sv rtl/cem_clock_gate.sv rtl/cem_sync.sv rtl/cem_reset_sy
   rtl/cem_config.sv rtl/cem_ring.sv rtl/cem_top.sv
 TOP_PNG := build/$(TOP).png
 TOP_SDC := constraints/$(TOP).func.sdc
-TOP_LAYOUT_COMMON := $(TOP_SDC) flow/common/platform.tcl flow/common/design.tcl flow/common/checks.tcl flow/top/settings.tcl $(RELEASE_SETTINGS)
-TOP_CORNERS_COMMON := $(TOP_SDC) flow/common/corners.tcl flow/common/design.tcl flow/common/checks.tcl flow/common/summary.tcl flow/top/settings.tcl $(RELEASE_SETTINGS)
+TOP_LAYOUT_COMMON := $(TOP_SDC) flow/common/platform.tcl flow/common/design.tcl flow/common/checks.tcl flow/top/settings.tcl $(TOP_RELEASE_SETTINGS)
+TOP_CORNERS_COMMON := $(TOP_SDC) flow/common/corners.tcl flow/common/design.tcl flow/common/checks.tcl flow/common/summary.tcl flow/top/settings.tcl $(TOP_RELEASE_SETTINGS)
 
 # The tile is a black box, read from its slow view, and the memories' views come last.
 MEMORY_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
@@ -211,7 +212,7 @@ TOP_MACRO_LIBS := $(TILE_BUILD)/views/$(TILE)_slow.lib $(MEMORY_LIBS)
 
 TOP_SYNTH_KEY := $(call key,$(TOP_RTL) $(TOP_SDC) $(MEMORY_LIBS) tools/synth.tcl tools/tools.mk tools/count_cells.awk,$(TILE_VIEWS_KEY))
 TOP_FLOORPLAN_KEY := $(call key,$(TOP_LAYOUT_COMMON) flow/top/floorplan.tcl flow/top/macros.tcl flow/top/pins.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl,$(TOP_SYNTH_KEY))
-TOP_PLACE_KEY := $(call key,$(TOP_LAYOUT_COMMON) flow/top/place.tcl flow/top/scan_stitch.tcl flow/common/spare_cells.tcl flow/common/port_buffers.tcl,$(TOP_FLOORPLAN_KEY))
+TOP_PLACE_KEY := $(call key,$(TOP_LAYOUT_COMMON) flow/top/place.tcl flow/top/scan_stitch.tcl flow/common/spare_cells.tcl,$(TOP_FLOORPLAN_KEY))
 TOP_CTS_KEY := $(call key,$(TOP_CORNERS_COMMON) flow/top/cts.tcl flow/top/tile_clocks.tcl flow/common/clock_taps.tcl flow/common/scan_order.tcl flow/common/port_buffers.tcl,$(TOP_PLACE_KEY))
 TOP_ROUTE_KEY := $(call key,$(TOP_CORNERS_COMMON) flow/top/global_route.tcl flow/top/route.tcl flow/top/tile_clocks.tcl flow/common/port_buffers.tcl,$(TOP_CTS_KEY))
 TOP_ECO_KEY := $(call key,$(TOP_CORNERS_COMMON) flow/top/eco.tcl flow/common/eco.tcl,$(TOP_ROUTE_KEY))
@@ -562,6 +563,18 @@ tile-1p2-%: | $(ECO1_SRC_STAMP)
 
 top-1p2-%: | $(ECO1_SRC_STAMP)
 	$(release_1p2) top-$*
+
+# Pictures of release 1.2's final tile and top with the spare cells highlighted: build/cem_tile_1p2_spares.png and
+# build/cem_top_1p2_spares.png, beside the plain pictures of make tile-1p2-image and top-1p2-image.
+MEMORY_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
+.PHONY: spare-images
+spare-images:
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$${XDG_RUNTIME_DIR:-/tmp/runtime-$$(id -u)} \
+	  IMAGE_DEF=$(TILE_1P2_BUILD)/final/$(TILE).def IMAGE_PNG=build/cem_tile_1p2_spares.png \
+	  openroad -no_init -exit flow/common/spare_picture.tcl
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$${XDG_RUNTIME_DIR:-/tmp/runtime-$$(id -u)} \
+	  IMAGE_DEF=$(TOP_1P2_BUILD)/final/$(TOP).def IMAGE_PNG=build/cem_top_1p2_spares.png \
+	  IMAGE_LEFS='$(MEMORY_LEFS) $(TILE_1P2_BUILD)/views/$(TILE).lef' openroad -no_init -exit flow/common/spare_picture.tcl
 
 # The project's checks on release 1.2: its netlists, RTL, bench and model, its own sign-off runs' parasitics and chains, its
 # memories against release 1.1's places, and the hold cells of both levels against the release's limit of 500 a level.

@@ -681,6 +681,14 @@ inverted output, which feeds the next flop's scan input, so every hop inverts. C
 it inverted, and patterns must be formed accordingly. A chain of odd length ends on an inverter and
 one of even length on a buffer, so ``scan_out`` repeats ``scan_in`` delayed by the chain's length.
 
+Release 1.2 keeps each chain's flops, its first and last flop and its length at both levels, and
+orders the flops between the ends again once the clock tree is built: the chain takes the flops of
+one leaf net of the tree in a run, nearest first, and then goes on to the nearest leaf net that is
+clocked no later than the one before. A hop within a leaf net then shares its whole clock path but
+the last wire, and needs no hold cell (r17, r18). Each release's chain report in its build folder
+(``scan_chains.txt``) gives the order of its own tile, and the spare flops of release 1.2 are on no
+chain.
+
 .. list-table::
    :header-rows: 1
 

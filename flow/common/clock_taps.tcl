@@ -44,8 +44,10 @@ proc register_behind {gate} {
 }
 
 # Feed a clock gate through a tap buffer of its own from the level of the tree whose registers arrive nearest to target.
-# Climb only through buffers, so that the gate never moves behind another gate. Return the net and the arrival taken.
-proc lead_gate {gate target buffer_cell name} {
+# Climb only through buffers, so that the gate never moves behind another gate. Given a window {early late} in ps about the
+# target, take the nearest level within it, or else the latest level before it with up to four buffers in series behind the
+# tap until the registers arrive within it. Return the net and the arrival taken.
+proc lead_gate {gate target buffer_cell name {window {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set register [register_behind $gate]
@@ -64,6 +66,26 @@ proc lead_gate {gate target buffer_cell name} {
     set upstream [$net getFirstOutput]
     if {$arrival <= $target || $upstream eq "NULL" || ![regexp {^BUF} [[[$upstream getInst] getMaster] getName]]} break
     set net [[[$upstream getInst] findITerm A] getNet]
+  }
+  set delays 0
+  if {[llength $window]} {
+    lassign $window early late
+    set within [lmap choice $choices { expr {[lindex $choice 2] >= $target - $early && [lindex $choice 2] <= $target + $late ? $choice : [continue]} }]
+    set before [lmap choice $choices { expr {[lindex $choice 2] < $target - $early ? $choice : [continue]} }]
+    if {[llength $within]} {
+      set choices $within
+    } elseif {[llength $before]} {
+      lassign [lindex [lsort -real -decreasing -index 2 $before] 0] miss net arrival
+      tap_tree $tap $net
+      while {$arrival < $target - $early && $delays < 4} {
+        insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins [$gate getName]/CLK] -location $location \
+          -buffer_name clkbuf_${name}_delay$delays -net_name clknet_${name}_delay$delays
+        estimate_parasitics -placement
+        set arrival [get_property $register arrival_max_rise]
+        incr delays
+      }
+      return [list $net $arrival]
+    }
   }
   lassign [lindex [lsort -real -index 0 $choices] 0] miss net arrival
   tap_tree $tap $net

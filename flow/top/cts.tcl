@@ -149,7 +149,7 @@ set input_gates [lsort -dictionary [lmap inst [$block getInsts] { expr {[string 
 if {[llength $input_gates] != $lanes} { error "clock tree: [llength $input_gates] input register gates for $lanes lanes" }
 foreach gate $input_gates {
   regexp {gen_lane\D*([0-9]+)} [$gate getName] -> lane
-  lassign [lead_gate $gate [expr {$register_arrival - $input_register_lead}] $memory_clock_buffer input_$lane] net arrival
+  lassign [lead_gate $gate [expr {$register_arrival - $input_register_lead}] $memory_clock_buffer input_$lane $input_register_window] net arrival
   puts [format "clock tree: input registers of lane %d on %s, %.1f ps ahead of the registers" $lane [$net getName] [expr {$register_arrival - $arrival}]]
 }
 detailed_placement

@@ -51,10 +51,6 @@ if {$spare_cells} {
 # Give every port a buffer of its own, then mend slew, load and fan-out.
 estimate_parasitics -placement
 buffer_ports
-if {$port_delay_buffers} {
-  source flow/common/port_buffers.tcl
-  keep_port_buffers $port_buffer_cell
-}
 repair_design
 detailed_placement
 

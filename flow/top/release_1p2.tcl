@@ -49,9 +49,10 @@ set eco_hold_margin $routed_hold_margin
 # port buffers
 # Size the buffer of an input port that misses hold as a delay cell before hold repair, rather than adding delay cells behind it.
 set port_delay_buffers 1
-set port_buffer_cell BUFx4_ASAP7_75t_R
 
-# clock tree
-# Aim the tree at 60 ps edges at the registers, as in the tile, for fewer buffers.
-set clock_tree_options {-max_slew 60}
+# input registers
+# Take the level of the tree that clocks a lane's input registers no later than 5 ps after the registers' mean and no more than
+# 30 ps before it, where there is one. At the nearest level lane 2's registers arrived 24 ps after the mean at the slow corner,
+# and 270 symbol bits then needed more delay than the largest delay cell gives. Sign-off allows 47 ps either side.
+set input_register_window {30 5}
 

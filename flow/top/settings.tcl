@@ -139,6 +139,7 @@ set scan_order_by_clock 0
 set port_delay_buffers 0
 set hold_repair_options {}
 set clock_tree_options {}
+set input_register_window {}
 if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) ne ""} {
   source flow/top/release_$::env(FLOW_RELEASE).tcl
 }
