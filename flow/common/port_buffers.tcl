@@ -54,10 +54,11 @@ proc keep_port_buffers {buffer_cell} {
 }
 
 # Size the buffer of each input port that misses hold as the smallest of the kit's delay cells that meets the hold margin
-# and keeps the setup margin. An input's hold counts from the registers' mean arrival with no common clock path, so the
-# derates act on the whole tree and every symbol and profile bit missed hold by 10 to 45 ps. Hold repair then put up to four
-# delay cells behind the port's own buffer, where the buffer alone, sized up, serves.
-proc size_port_buffers {hold_margin setup_margin} {
+# and keeps the setup margin, or with keep_slowest as the slowest that keeps setup where none meets the margin. An input's
+# hold counts from the registers' mean arrival with no common clock path, so the derates act on the whole tree and every
+# symbol and profile bit missed hold by 10 to 45 ps. Hold repair then put up to four delay cells behind the port's own
+# buffer, where the buffer alone, sized up, serves.
+proc size_port_buffers {hold_margin setup_margin {keep_slowest 0}} {
   global hold_delay_cells
   set block [ord::get_db_block]
   set sized 0
@@ -71,22 +72,30 @@ proc size_port_buffers {hold_margin setup_margin} {
     set kept [$buffer isDoNotTouch]
     $buffer setDoNotTouch 0
     set chosen ""
+    set best ""
     foreach cell $hold_delay_cells {
       replace_cell [get_cells [$buffer getName]] $cell
       lassign [pin_slacks $output] hold setup
-      if {$hold >= $hold_margin && ($setup eq "" || $setup >= $setup_margin)} {
+      if {$setup ne "" && $setup < $setup_margin} continue
+      set best $cell
+      if {$hold >= $hold_margin} {
         set chosen $cell
         break
       }
     }
-    if {$chosen eq ""} {
-      replace_cell [get_cells [$buffer getName]] $original
+
+    # Where no delay cell meets the margin, keep the slowest one that keeps setup if asked, and leave hold repair the rest.
+    if {$chosen ne ""} {
+      incr sized
+    } elseif {$best ne "" && $keep_slowest} {
+      replace_cell [get_cells [$buffer getName]] $best
       incr missed
     } else {
-      incr sized
+      replace_cell [get_cells [$buffer getName]] $original
+      incr missed
     }
     $buffer setDoNotTouch $kept
   }
   set_dont_use $hold_delay_cells
-  puts "port buffers: $sized sized as delay cells, $missed left to hold repair"
+  puts "port buffers: $sized sized as delay cells that meet the margin, $missed more left to hold repair"
 }

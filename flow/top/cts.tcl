@@ -183,7 +183,7 @@ estimate_parasitics -placement
 # repair setup, then hold at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-if {$port_delay_buffers} { size_port_buffers $hold_margin $setup_margin }
+if {$port_delay_buffers} { size_port_buffers $hold_margin $setup_margin $port_delay_keep_slowest }
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 set_dont_use $hold_delay_cells

@@ -40,9 +40,10 @@ set scan_order_late_cost 3.0
 # Repair only the ends that miss the margin. Without -hold_missed_only the repair also pads ends that meet it, and at the tile's
 # global route 35 missed ends took 555 hold cells.
 set hold_repair_options {-hold_missed_only}
-# Repair hold to 5 ps after the tree and at global route, and to 6 ps on the extracted wires, for the sign-off timer's own
-# extraction. The margins of 15 and 10 ps padded every hop that met hold by less.
-set hold_margin 5
+# Repair only the misses after the tree, where the wires are estimated from the placement, and then to 6 ps on the extracted
+# wires, for the sign-off timer's own extraction. A margin of 5 ps after the tree took 431 cells for 245 ends, most of them at
+# the input registers, whose delays count from the registers' mean with the derates on the whole 500 ps tree.
+set hold_margin 0
 set routed_hold_margin 6
 set eco_hold_margin $routed_hold_margin
 
@@ -50,9 +51,7 @@ set eco_hold_margin $routed_hold_margin
 # Size the buffer of an input port that misses hold as a delay cell before hold repair, rather than adding delay cells behind it.
 set port_delay_buffers 1
 
-# input registers
-# Take the level of the tree that clocks a lane's input registers no later than 5 ps after the registers' mean and no more than
-# 30 ps before it, where there is one. At the nearest level lane 2's registers arrived 24 ps after the mean at the slow corner,
-# and 270 symbol bits then needed more delay than the largest delay cell gives. Sign-off allows 47 ps either side.
-set input_register_window {30 5}
+# Where no delay cell meets the margin, keep the slowest that keeps setup. After the tree 188 symbol bits needed more than the
+# largest delay cell, and hold repair put two cells behind each of their port buffers.
+set port_delay_keep_slowest 1
 

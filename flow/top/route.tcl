@@ -20,7 +20,7 @@ puts [format "routing: worst hold slack %.1f ps slow, %.1f ps fast, before the h
 global_route -start_incremental
 source flow/top/tile_clocks.tcl
 balance_tile_clocks {}
-if {$port_delay_buffers} { size_port_buffers $routed_hold_margin $setup_margin }
+if {$port_delay_buffers} { size_port_buffers $routed_hold_margin $setup_margin $port_delay_keep_slowest }
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $routed_hold_margin {*}$hold_repair_options
 set_dont_use $hold_delay_cells

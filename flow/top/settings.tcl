@@ -137,6 +137,7 @@ set eco_hold_margin $routed_hold_margin
 set spare_cells 0
 set scan_order_by_clock 0
 set port_delay_buffers 0
+set port_delay_keep_slowest 0
 set hold_repair_options {}
 set clock_tree_options {}
 set input_register_window {}
