@@ -15,6 +15,22 @@ cem_tile,setup_slack_ns,0.021005
 cem_tile,synth_cells,27565
 cem_tile,timed_endpoints,17680
 cem_tile,wire_length_um,248671
+cem_tile_1p2,bench_lane_gbaud,26.5675
+cem_tile_1p2,bench_latency_cycles,7
+cem_tile_1p2,bench_load_end_ns,7156
+cem_tile_1p2,bench_load_start_ns,6214
+cem_tile_1p2,cell_area_um2,4950.78
+cem_tile_1p2,core_area_um2,7820.48
+cem_tile_1p2,die_area_um2,8024.13
+cem_tile_1p2,excepted_endpoints,8
+cem_tile_1p2,exceptions,4
+cem_tile_1p2,hold_slack_ns,0.005173
+cem_tile_1p2,period_ns,0.941
+cem_tile_1p2,power_mw,23.2907
+cem_tile_1p2,setup_slack_ns,0.019906
+cem_tile_1p2,synth_cells,27938
+cem_tile_1p2,timed_endpoints,17680
+cem_tile_1p2,wire_length_um,247798
 cem_tile_eco1,bench_lane_gbaud,26.5675
 cem_tile_eco1,bench_latency_cycles,7
 cem_tile_eco1,bench_load_end_ns,7156

@@ -21,6 +21,45 @@ proc eco_figures {} {
   return $figures
 }
 
+# Size up the driver of each net that breaks a slew or capacitance limit, within its cell's family, until the net meets it.
+# At the top, repair_design also buffers the nets into and over the tiles against crosstalk, which no limit asks for: for two
+# slew misses it put 1,800 buffers on 1,171 nets.
+proc size_limit_drivers {} {
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators -digits 1 }
+  set pins [lsort -unique [regexp -all -inline -line {^\S+(?=\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\))} $text]]
+  set sized 0
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} { set pin [get_ports -quiet $name] }
+    if {![llength $pin]} { error "eco: no pin $name among the limit violators" }
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {![llength $driver]} continue
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(.+x)([0-9]+)(p[0-9]+)?(f?)_(ASAP7_75t_[A-Z]+)$} $master -> stem size fraction flat suffix]} continue
+
+    if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} continue
+
+    # Take the family's larger sizes in order of drive.
+    set sizes {}
+    foreach lib_cell [get_lib_cells */${stem}*_$suffix] {
+      set other [get_name $lib_cell]
+      if {[regexp "^${stem}(\[0-9\]+)f?_${suffix}\$" $other -> other_size] && $other_size > $size} {
+        lappend sizes [list $other_size $other]
+      }
+    }
+    set sizes [lsort -unique $sizes]
+    foreach choice [lsort -integer -index 0 $sizes] {
+      replace_cell $cell [lindex $choice 1]
+      incr sized
+      with_output_to_variable left { report_check_types -max_slew -max_capacitance -violators -digits 1 }
+      if {[string first $name $left] < 0} break
+    }
+  }
+  puts "eco: [llength $pins] pins over a limit, $sized sizes tried on their drivers"
+}
+
 # Return a net's pins as a sorted list of names.
 proc net_pins {net} {
   set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
@@ -105,7 +144,9 @@ puts "eco: [llength $frozen_nets] clock nets and [llength $frozen_insts] cells o
 # against crosstalk. Setup repair sizes and buffers, and leaves the logic and its pins as they are.
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -start_incremental
-if {$limits_before} { repair_design }
+if {$limits_before} {
+  if {$eco_limit_sizing} { size_limit_drivers } else { repair_design }
+}
 if {min([worst_slack -max -scene slow], [worst_slack -max -scene fast]) < $eco_setup_margin} {
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning
 }

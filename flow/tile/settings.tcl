@@ -80,6 +80,7 @@ set scan_order_by_clock 0
 set port_delay_buffers 0
 set core_size {}
 set hold_repair_options {}
+set eco_limit_sizing 0
 set clock_tree_options {}
 if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) ne ""} {
   source flow/tile/release_$::env(FLOW_RELEASE).tcl

@@ -55,3 +55,8 @@ set port_delay_buffers 1
 # largest delay cell, and hold repair put two cells behind each of their port buffers.
 set port_delay_keep_slowest 1
 
+# ECO
+# Mend a slew or capacitance miss on the extracted wires by sizing its driver, not by repair_design, which also buffers the
+# nets into and over the tiles: two slew misses took 1,800 buffers that way.
+set eco_limit_sizing 1
+

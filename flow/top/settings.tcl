@@ -139,6 +139,7 @@ set scan_order_by_clock 0
 set port_delay_buffers 0
 set port_delay_keep_slowest 0
 set hold_repair_options {}
+set eco_limit_sizing 0
 set clock_tree_options {}
 set input_register_window {}
 if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) ne ""} {
