@@ -60,3 +60,9 @@ set port_delay_keep_slowest 1
 # nets into and over the tiles: two slew misses took 1,800 buffers that way.
 set eco_limit_sizing 1
 
+# input registers
+# Clock each lane's input registers from the level of the tree between 10 ps before and 20 ps after the registers' mean, with
+# delay buffers behind the tap where no level falls there. Taken at the nearest level, lane 7's registers stood 22 ps early
+# after the tree and 54.6 ps early at sign-off, over its 47 ps window, since the routed tree drifts from the placement's estimate.
+set input_register_window {10 20}
+
