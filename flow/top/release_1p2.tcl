@@ -40,11 +40,12 @@ set scan_order_late_cost 3.0
 # Repair only the ends that miss the margin. Without -hold_missed_only the repair also pads ends that meet it, and at the tile's
 # global route 35 missed ends took 555 hold cells.
 set hold_repair_options {-hold_missed_only}
-# Repair only the misses after the tree, where the wires are estimated from the placement, and then to 6 ps on the extracted
-# wires, for the sign-off timer's own extraction. A margin of 5 ps after the tree took 431 cells for 245 ends, most of them at
-# the input registers, whose delays count from the registers' mean with the derates on the whole 500 ps tree.
+# Repair only the misses after the tree, where the wires are estimated from the placement, and then to 10 ps on the extracted
+# wires, for the sign-off timer's own extraction, as release 1.1 does. A margin of 5 ps after the tree took 431 cells for 245
+# ends, most of them at the input registers, whose delays count from the registers' mean with the derates on the whole 500 ps
+# tree. With 6 ps on the extracted wires, sign-off read a tile's scan input 0.5 ps short at FF.
 set hold_margin 0
-set routed_hold_margin 6
+set routed_hold_margin 10
 set eco_hold_margin $routed_hold_margin
 
 # port buffers
