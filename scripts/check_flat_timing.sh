@@ -58,8 +58,14 @@ for mode in "${modes[@]}"; do
   ((status == 0)) && [[ $(wc -l < "$scratch/$mode.tsv" 2> /dev/null) -eq 4 ]] || fail "the $mode timing did not finish (exit $status, log $log)"
 
   # A complete read leaves unannotated only the drivers of unused outputs: tie cells, adder carries and memory bits that nothing reads.
-  unannotated=$(awk '/^Found [0-9]+ unannotated drivers/ { print $2; exit }' "$log")
+  # Spare cells' outputs are unused too, and counted apart.
+  read -r unannotated spares < <(awk '
+    /^Found [0-9]+ unannotated drivers/ { listing = 1; found = 1; next }
+    listing && /^Found / { listing = 0 }
+    listing && NF == 1 { if ($1 ~ /(^|\/)spare_/) spare++; else other++ }
+    END { if (found) print other + 0, spare + 0 }' "$log")
   [[ -n $unannotated ]] || fail "no parasitic annotation report in $log"
+  echo "flat: $unannotated drivers without parasitics in mode $mode, and $spares of spare cells"
   ((unannotated <= 1000)) || fail "$unannotated drivers without parasitics in mode $mode (log $log)"
 done
 
