@@ -930,6 +930,102 @@ files at a time.
 The tables elsewhere in this guide describe release 1.0, and they hold for release 1.1 except for
 the power figures above. The record of the ECO is run r15.
 
+Release 1.2
+-----------
+
+Release 1.2 is a drop-in replacement for release 1.1. It has release 1.1's function, ports, pins,
+pin order, outline, memory places, clock entry, port budgets and supply pins, and both levels were
+placed and routed again from synthesis, with far fewer hold cells, a lighter clock tree in the tile
+and spare cells for metal-only changes. Nothing changes for you at the block's edge. Inside, the
+layout of every cell is new, so you need release 1.2's views and must not mix them with release
+1.1's. The scan chains keep their count, lengths, ends and clocks, but the order of the flops inside
+each chain is new: take the positions and inversions of a tile's flops from release 1.2's chain
+report (``build/cem_tile_1p2/scan_chains.txt``), as the specification's scan section says.
+
+``make handoff`` writes release 1.2's views beside the others, in ``build/handoff/cem_top-1.2/`` and
+``build/handoff/cem_tile-1.2/``: GDS, LEF, Liberty at SS, TT and FF (libraries ``cem_tile_1_2_slow``
+and so on), netlist, SPEF, the self-contained SDC of each mode, the power and activity of the three
+workloads, and each level's list of spare cells (``cem_tile-1.2_spare_cells.txt``, name, cell,
+place in um and orientation).
+
+Spare cells stand in groups after global placement. A group holds a tie cell (``TIELOx1``) that
+ties every input low, two ``NOR3x1``, an ``AO31x2``, a ``NAND2x1``, a ``NOR2x1``, an ``AOI22x1``, an
+``OAI21x1``, an ``INVx1`` and a ``BUFx2``, all RVT and kept from repair, and every fourth group has a
+scan flop (``SDFHx1``) with its inputs tied low and its clock on the tree. Spare flops are on no scan
+chain. Release 1.1's change took two NOR3 and one AO31 for each code beside the output registers, so
+a group holds one code's change. Groups stand on a 12 um grid, and 6 um over the tile's output stage
+and the tree's sums, since a spare 6 um off a path costs about 13 ps at SS. Spare cells are counted
+apart from the function's cells, and ``synth_cells`` in sign-off is the function's count.
+
+.. list-table:: Release 1.2's spare cells, from the final layouts of r18
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Gates and tie cells
+     - Flops
+     - List in the hand-off
+   * - ``cem_tile``, in each of the eight places
+     - 110
+     - 1,100
+     - 28
+     - ``cem_tile-1.2/cem_tile-1.2_spare_cells.txt``
+   * - ``cem_top``, in the west strip
+     - 105
+     - 1,050
+     - 27
+     - ``cem_top-1.2/cem_top-1.2_spare_cells.txt``
+
+.. list-table:: Release 1.2's standard-cell power at TT, from ``make checks-1p2`` in r18 (memories left out)
+   :header-rows: 1
+
+   * - Workload
+     - Design (mW)
+     - Share of full load
+   * - full load (``+test=workload``)
+     - 190.89
+     - 100.0%
+   * - idle (``+test=idle``)
+     - 23.39
+     - 12.3%
+   * - partial load (``+test=partial``)
+     - 65.01
+     - 34.1%
+
+.. list-table:: Release 1.2 against release 1.1, from the sign-off runs of r15 and r18
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Setup slack, SS, ``func`` (tile, top)
+     - +21.0 ps, +138.5 ps
+     - +19.9 ps, +77.6 ps
+   * - Hold slack, worst corner (tile, top)
+     - +12.6 ps, +10.1 ps
+     - +5.2 ps, +0.8 ps
+   * - Power at full load, sign-off (tile lane 3; top with memories at their estimate)
+     - 23.68 mW, 278.59 mW
+     - 23.29 mW, not read before this record (power check passed its limits)
+   * - Static drop, tile and top
+     - 0.52 %, 1.60 %
+     - 0.45 %, not read before this record
+   * - Hold cells (tile, top's own)
+     - 2,501, 1,802
+     - 118, 265
+   * - Clock buffers (tile, top)
+     - 324, 375
+     - 288, 420
+   * - Tiles' registers against the top's, mean at SS
+     - 54.7 ps later
+     - 42.1 ps later
+   * - Cells of each tile, placed
+     - 32,718
+     - 31,758, of which 1,128 spare cells
+
+The tables elsewhere in this guide describe release 1.0, and hold for release 1.2 except for the
+figures above. The records of release 1.2 are runs r17 and r18.
+
 Refreshing the figures
 ----------------------
 

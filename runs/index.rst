@@ -197,3 +197,25 @@ row, with the report lines behind it, is in the file named in the last column.
      - 4,963.9 (tile), 2,134.4 (top's own cells)
      - 27adc98 (release 1.1)
      - r16_release_1_1.rst
+   * - r17
+     - both
+     - diagnosis of release 1.1's hold cells by register pair, clock paths and cause (no layout run)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - e8a6cfd (layouts read)
+     - r17_hold_diagnosis.rst
+   * - r18
+     - both
+     - release 1.2 placed and routed again with spare cells; sign-off OPEN on the power goals alone
+     - tile +19.9, top +77.6
+     - 0
+     - tile +5.2, top +0.8
+     - 0
+     - 0
+     - 4,950.8 (tile), not read (top's own cells)
+     - 030c8a2 (tile), afa3826 (top)
+     - r18_release_1_2.rst

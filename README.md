@@ -10,36 +10,44 @@ profile SRAMs, the profile loader and the configuration ring.
 
 <img src="runs/cem_top_routed.png" alt="Routed top level: memory column and top logic in the west strip, eight tiles stacked north to south" height="420">
 
-Two releases stand side by side. Release 1.0 saturates a filtered code to -128 to 127, and release
+Three releases stand side by side. Release 1.0 saturates a filtered code to -128 to 127, and release
 1.1 saturates it to -127 to 127, as an ECO of 75 cells in the routed tile, with the top kept as it
-was. Both levels of both releases are routed to GDS at full size and signed off: the sign-off
-command gave SIGNOFF PASS on `cem_tile` and `cem_top` in r13 and on `cem_tile_eco1` and
-`cem_top_eco1` in r15, and the project's own checks pass on both releases' final netlists.
+was. Release 1.2 is release 1.1's function placed and routed again from synthesis at both levels,
+a drop-in replacement with the same pins and outline, with 118 hold cells in the tile instead of
+2,501, 265 at the top instead of 1,802, a lighter clock tree and spare-cell groups for metal-only
+changes. Releases 1.0 and 1.1 are signed off (SIGNOFF PASS on `cem_tile` and `cem_top` in r13, on
+`cem_tile_eco1` and `cem_top_eco1` in r15). Release 1.2 is not signed off: sign-off gives SIGNOFF
+OPEN on `cem_tile_1p2`, whose only open item is its power goal, and the top's run was still going when
+this was written (r18).
 Release 1.0's figures come from the runs of r12 and r13 (commits 53de537 for the tile and 672ea20
-for the top, whose flow inputs are the same), release 1.1's from r15 (commit f02524d).
+for the top, whose flow inputs are the same), release 1.1's from r15 (commit f02524d) and release
+1.2's from r18 (commits 030c8a2 for the tile and afa3826 for the top, whose flow inputs for the
+tile are the same).
 
 ## Targets and results
 
-| Target | Specification | Release 1.0 | Run, commit | Release 1.1 (r15, f02524d) |
-|---|---|---|---|---|
-| Lane rate | at least 26.5625 GBd | 26.567 GBd (`bench_lane_gbaud`) | r13, 672ea20 | 26.567 GBd |
-| Latency, input register to output register | at most 9 cycles, equal on all lanes | 7 on every lane | r13 (bench, check-latency), 672ea20 | 7 on every lane |
-| Setup, slow corner with 5% OCV | no negative slack | tile +21.0 ps, top +138.5 ps | r13, 53de537 and 672ea20 | tile +21.0 ps, top +138.5 ps |
-| Hold, slow and fast corners | no negative slack | tile +12.6 ps, top +10.1 ps; flat +10.1 ps | r13, 53de537 and 672ea20 | tile +12.6 ps, top +10.1 ps; flat +10.1 ps |
-| Tile size | about 27,000 cells | 27,565 cells at MAIN_TAPS = 10 | r13, 53de537 | 27,938 cells in the resynthesis (the reference of the proof); 75 cells added to the layout |
-| Top's own logic | about 12,000 cells | 7,833 cells in synthesis | r13, 672ea20 | unchanged |
-| Tile outline | at most 8,100 um2 | 8,024.1 um2 (125.928 x 63.720 um) | r13, 53de537 | unchanged, 8,024.1 um2 |
-| Top outline | at most 89,300 um2 | 89,259.8 um2 (173.448 x 514.620 um) | r13, 672ea20 | unchanged, 89,259.8 um2 |
-| Tile starting utilization | 58% | 58.0% at the floorplan, 63.3% routed | r13, 53de537 | 63.5% routed |
-| Top strip utilization, macros counted | 52% | 44.1% routed; the nets past the profile memories set the strip | r11, r13, 672ea20 | 44.1%, unchanged |
-| Channels between tiles | at most 10 um | 0.54 um | r11, r13, 672ea20 | unchanged, 0.54 um |
-| Static IR drop at full load | 1.0% tile, 2.0% top | tile 0.52%, top 1.60% with the tiles' current | r13, 53de537 and 672ea20 | tile 0.52%, top 1.60% |
-| Idle power | within 15% of full load | 12.1% (23.52 of 193.62 mW) | r12, 672ea20 | 12.2% (23.62 of 194.03 mW) |
-| Partial-load power | within 35% of full load | 34.0% (65.85 of 193.62 mW) | r12, 672ea20 | 34.0% (65.95 of 194.03 mW) |
-| Flops behind clock gates | at least 90% | 97.89% over both levels | r13 (check-gating), 672ea20 | 97.89% |
-| SLVT share of cells | at most 32% | 0% of 277,112 cells | r13 (check-vt), 672ea20 | 0% of 277,712 cells |
-| Full sign-off at both levels | SIGNOFF PASS | tile PASS, top PASS | r13, 53de537 and 672ea20 | tile PASS, top PASS |
-| ECO size (release 1.1's goals) | at most 250 cells added to the tile, none moved; none added at the top | | | 75 added, 0 moved, 0 removed, 277 nets rerouted; top 0 added |
+| Target | Specification | Release 1.0 | Run, commit | Release 1.1 (r15, f02524d) | Release 1.2 (r18) |
+|---|---|---|---|---|---|
+| Lane rate | at least 26.5625 GBd | 26.567 GBd (`bench_lane_gbaud`) | r13, 672ea20 | 26.567 GBd | 26.567 GBd |
+| Latency, input register to output register | at most 9 cycles, equal on all lanes | 7 on every lane | r13 (bench, check-latency), 672ea20 | 7 on every lane | 7 on every lane |
+| Setup, slow corner with 5% OCV | no negative slack | tile +21.0 ps, top +138.5 ps | r13, 53de537 and 672ea20 | tile +21.0 ps, top +138.5 ps | tile +19.9 ps, top +77.6 ps |
+| Hold, slow and fast corners | no negative slack | tile +12.6 ps, top +10.1 ps; flat +10.1 ps | r13, 53de537 and 672ea20 | tile +12.6 ps, top +10.1 ps; flat +10.1 ps | tile +5.2 ps, top +0.8 ps; flat 0.0 ps |
+| Tile size | about 27,000 cells | 27,565 cells at MAIN_TAPS = 10 | r13, 53de537 | 27,938 cells in the resynthesis (the reference of the proof); 75 cells added to the layout | 27,938 cells in synthesis; 1,128 spare cells besides in the layout |
+| Top's own logic | about 12,000 cells | 7,833 cells in synthesis | r13, 672ea20 | unchanged | 7,833 cells in synthesis; 1,077 spare cells besides |
+| Tile outline | at most 8,100 um2 | 8,024.1 um2 (125.928 x 63.720 um) | r13, 53de537 | unchanged, 8,024.1 um2 | release 1.1's, 8,024.1 um2 |
+| Top outline | at most 89,300 um2 | 89,259.8 um2 (173.448 x 514.620 um) | r13, 672ea20 | unchanged, 89,259.8 um2 | release 1.1's, 89,259.8 um2 |
+| Tile starting utilization | 58% | 58.0% at the floorplan, 63.3% routed | r13, 53de537 | 63.5% routed | 58.2% at the floorplan, 63.7% routed |
+| Top strip utilization, macros counted | 52% | 44.1% routed; the nets past the profile memories set the strip | r11, r13, 672ea20 | 44.1%, unchanged | 44.3% routed |
+| Channels between tiles | at most 10 um | 0.54 um | r11, r13, 672ea20 | unchanged, 0.54 um | unchanged, 0.54 um |
+| Static IR drop at full load | 1.0% tile, 2.0% top | tile 0.52%, top 1.60% with the tiles' current | r13, 53de537 and 672ea20 | tile 0.52%, top 1.60% | tile 0.45%, top not read before this record |
+| Idle power | within 15% of full load | 12.1% (23.52 of 193.62 mW) | r12, 672ea20 | 12.2% (23.62 of 194.03 mW) | 12.3% (23.39 of 190.89 mW) |
+| Partial-load power | within 35% of full load | 34.0% (65.85 of 193.62 mW) | r12, 672ea20 | 34.0% (65.95 of 194.03 mW) | 34.1% (65.01 of 190.89 mW) |
+| Flops behind clock gates | at least 90% | 97.89% over both levels | r13 (check-gating), 672ea20 | 97.89% | 97.24% (36,632 of 37,672 flops; spare flops ungated) |
+| SLVT share of cells | at most 32% | 0% of 277,112 cells | r13 (check-vt), 672ea20 | 0% of 277,712 cells | 0% of 269,714 cells |
+| Full sign-off at both levels | SIGNOFF PASS | tile PASS, top PASS | r13, 53de537 and 672ea20 | tile PASS, top PASS | tile OPEN on its power goal alone; top: 26 checks passed, drc and mutants still running when this was written |
+| ECO size (release 1.1's goals) | at most 250 cells added to the tile, none moved; none added at the top | | | 75 added, 0 moved, 0 removed, 277 nets rerouted; top 0 added | |
+| Power at full load (release 1.2's goals) | tile at most 22.50 mW, top at most 270.2 mW | tile 23.62 mW, top 278.10 mW (r13) | | tile 23.68 mW, top 278.59 mW | tile 23.29 mW, top not read before this record (power check passed its limits), both open |
+| Hold cells (release 1.2's goals) | at most 500 in each level | | | tile 2,501, top 1,802 | tile 118, top 265 (`check-hold-cells`) |
 
 The runs are recorded in [runs/index.rst](runs/index.rst), with excerpts of the sign-off reports
 and the worst paths of each mode and corner. Figures that rest on the memories' typical-only views
@@ -108,6 +116,36 @@ For the integrator, nothing changes at the block's edge: only the GDS, Liberty, 
 are new, and `make handoff` writes them with the release in every name (`build/handoff/cem_top-1.1/`),
 beside release 1.0's. The integration guide's section Release 1.1 gives the figures.
 
+## Release 1.2
+
+Release 1.2's layouts and sign-off come from commit afa3826. It is release 1.1's function, built again from synthesis on release
+1.1's patched sources with the settings of `flow/tile/release_1p2.tcl` and `flow/top/release_1p2.tcl`,
+inside release 1.1's outline and behind its pins, pin order and memory places, which sign-off's
+frozen check and the project's memory-place check hold. The record is r17 (where release 1.1's hold
+cells sat, and why) and r18 (the runs, before and after).
+
+- Hold cells are removed at their cause: the scan chains are stitched again after the tree, leaf net
+  by leaf net; an input port's own buffer is sized as a delay cell; hold repair serves only the ends
+  that miss its margin. The tile keeps 118 hold cells (2,501 in release 1.1) and the top 265
+  (1,802), each within the limit of 500 (`make check-hold-cells`).
+- The tile's tree aims at 60 ps edges: 288 clock buffers (324), 3.30 mW of clock power (3.64).
+- Spare-cell groups (tie cell, two NOR3, AO31, NAND2, NOR2, AOI22, OAI21, INV, BUF, and a scan flop in
+  every fourth group) stand on a 12 um grid, 6 um over the tile's output stage and the tree's sums:
+  1,128 cells in the tile, 1,077 at the top, listed with their places in each level's hand-off.
+- `cem_tile_1p2`: SIGNOFF OPEN in r18; every check passes and the goal of 22.50 mW is open at
+  23.29 mW (release 1.1: 23.68 mW).
+- `cem_top_1p2`: SIGNOFF not yet known in r18; the 26 checks that had ended passed (drc and mutants were still running when this was written), and its power goal is open in `tb/pending`.
+- Open, in `tb/pending` with figure and cause: both power goals. Three attempts (r18) took the hold
+  cells' power from 0.31 to 0.02 mW and the tree's by 0.33 mW, and a denser placement gave 23.23 mW;
+  the tile's flops and its full-load datapath, which are the function's own, take 19.3 of the 23.29 mW,
+  so the layout alone cannot reach 5 % less. `signoff run --release` therefore cannot pass on either
+  release 1.2 configuration, and was not run.
+- The project's own checks on release 1.2 (`make checks-1p2`): scan shift through every chain, reset, latency, power ratios (full load 190.89 mW, idle 12.3%, partial 34.1%), gating 97.24%, no SLVT cell, utilization (tile 63.3%, strip 44.3%), flat timing (worst hold 0.0 ps at FF, setup +19.9 ps), hold cells and memory places all pass on the final layouts and both sign-off runs' parasitics. Flat timing first failed on the 9,116 unused outputs of spare cells, which it now counts apart from the 1,000 unused outputs that it allows.
+
+For the integrator, release 1.2 drops in for release 1.1. Its views are new and carry the release in
+every name (`build/handoff/cem_top-1.2/`), and the order of the flops inside each scan chain is new;
+the integration guide's section Release 1.2 gives the figures.
+
 ## Using the repository
 
 You need the machine's `signoff` command (the project's sign-off), the ASAP7 platform under
@@ -116,10 +154,11 @@ synthesis, layout, simulation and equivalence tools named in [tools/README.rst](
 which also says which tool runs each step.
 
 | Command | What it does |
-|---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants at both levels; the tile through global placement with its equivalence proof; the placed top; the early sign-off of both levels; the floorplan check and its self-test; release 1.1's patch test and its lock, design and bench at both levels on the patched copy |
-| `make signoff` | rebuilds both levels of release 1.0 to GDS, then release 1.1's ECO, writes the hand-off views of both releases, runs `signoff run` on `cem_tile`, `cem_top`, `cem_tile_eco1` and `cem_top_eco1`, the project's own checks on both releases, and the test of release 1.1's patch |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode with every port delay as a number, and each workload's power and activity, for both levels of both releases in `build/handoff/` |
+|---|---|---|
+| `make ci` | the test command: lock, design, bench, coverage and mutants at both levels; release 1.2's tile through global placement with its equivalence proof and its placed top, with the early sign-off of both levels and the floorplan check and its self-test; release 1.1's patch test, and lock, design and bench of release 1.2 at both levels on the patched copy. Release 1.0's and 1.1's placements are left to `make signoff`, to keep the run near 20 minutes (28 minutes on a clean clone of 9e8062a, beside a sign-off run) |
+| `make signoff` | rebuilds every release to GDS, writes the hand-off views of all three, and runs `signoff run` on `cem_tile`, `cem_top`, `cem_tile_eco1`, `cem_top_eco1`, `cem_tile_1p2` and `cem_top_1p2`, one at a time, with the project's own checks on each release and the test of release 1.1's patch (`make signoff-1.0`, `signoff-1.1`, `signoff-1.2` each alone). In r16 the clean run of releases 1.0 and 1.1 took 163 minutes. In r18 release 1.2's tile sign-off took 40 minutes, its top's about 45 and `make checks-1p2` 9, each beside other runs; a whole `make signoff` or `make signoff-1.2` was not run end to end in that session. |
+| `make tile-1p2-STAGE`, `make top-1p2-STAGE`, `make checks-1p2`, `make spare-images`, `make hold-diagnosis` | any stage of release 1.2, its checks (hold cells and memory places among them), pictures of its spare cells, and the hold cells of a routed level traced to their register pairs |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode with every port delay as a number, and each workload's power and activity, for both levels of every release in `build/handoff/`, with release 1.2's lists of spare cells |
 | `make eco1-source`, `make eco1-patch-test` | release 1.1's patched copy of the sources, and the test that the patch applies exactly and changes nothing else |
 | `make tile-eco1-views`, `make top-eco1`, `make checks-eco1` | release 1.1's tile ECO with its views, its top, and the project's checks on it |
 | `make handoff-figures` | measures the integration guide's figures on the final layouts and rewrites its tables |
