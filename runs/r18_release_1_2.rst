@@ -225,7 +225,7 @@ and 20 ps after the mean, with delay buffers behind the tap. The second
 (``runs/r18_top_signoff_second_report.txt``, on 9e8062a) read a tile's scan input 0.5 ps short of
 hold at FF, with hold repaired to 6 ps on the flow's extraction; the top now repairs to 10 ps there,
 as release 1.1 does, which took it from 208 to 265 hold cells. The third, on afa3826:
-slack (top +77.6 ps setup at SS, +0.8 ps hold at FF), clocks, power, ir, lvs, gatesim and 20 more checks passed; drc and mutants were still running when this record was written, and the verdict is not recorded here.
+slack (top +77.6 ps setup at SS, +0.8 ps hold at FF), clocks, power, ir, lvs, gatesim, drc and 20 more checks passed; mutants were still running when this record was written, and the verdict is not recorded here.
 
 The tile's slower edges put its registers 38 ps later behind its pin, and the top's tree, which
 balances the tiles' pins early by their insertion, grew by as much, so the top's registers arrive

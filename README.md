@@ -44,7 +44,7 @@ tile are the same).
 | Partial-load power | within 35% of full load | 34.0% (65.85 of 193.62 mW) | r12, 672ea20 | 34.0% (65.95 of 194.03 mW) | 34.1% (65.01 of 190.89 mW) |
 | Flops behind clock gates | at least 90% | 97.89% over both levels | r13 (check-gating), 672ea20 | 97.89% | 97.24% (36,632 of 37,672 flops; spare flops ungated) |
 | SLVT share of cells | at most 32% | 0% of 277,112 cells | r13 (check-vt), 672ea20 | 0% of 277,712 cells | 0% of 269,714 cells |
-| Full sign-off at both levels | SIGNOFF PASS | tile PASS, top PASS | r13, 53de537 and 672ea20 | tile PASS, top PASS | tile OPEN on its power goal alone; top: 26 checks passed, drc and mutants still running when this was written |
+| Full sign-off at both levels | SIGNOFF PASS | tile PASS, top PASS | r13, 53de537 and 672ea20 | tile PASS, top PASS | tile OPEN on its power goal alone; top: 27 checks passed, mutants still running when this was written |
 | ECO size (release 1.1's goals) | at most 250 cells added to the tile, none moved; none added at the top | | | 75 added, 0 moved, 0 removed, 277 nets rerouted; top 0 added | |
 | Power at full load (release 1.2's goals) | tile at most 22.50 mW, top at most 270.2 mW | tile 23.62 mW, top 278.10 mW (r13) | | tile 23.68 mW, top 278.59 mW | tile 23.29 mW, top not read before this record (power check passed its limits), both open |
 | Hold cells (release 1.2's goals) | at most 500 in each level | | | tile 2,501, top 1,802 | tile 118, top 265 (`check-hold-cells`) |
@@ -134,7 +134,7 @@ cells sat, and why) and r18 (the runs, before and after).
   1,128 cells in the tile, 1,077 at the top, listed with their places in each level's hand-off.
 - `cem_tile_1p2`: SIGNOFF OPEN in r18; every check passes and the goal of 22.50 mW is open at
   23.29 mW (release 1.1: 23.68 mW).
-- `cem_top_1p2`: SIGNOFF not yet known in r18; the 26 checks that had ended passed (drc and mutants were still running when this was written), and its power goal is open in `tb/pending`.
+- `cem_top_1p2`: SIGNOFF not yet known in r18; the 27 checks that had ended passed, drc among them (mutants were still running when this was written), and its power goal is open in `tb/pending`.
 - Open, in `tb/pending` with figure and cause: both power goals. Three attempts (r18) took the hold
   cells' power from 0.31 to 0.02 mW and the tree's by 0.33 mW, and a denser placement gave 23.23 mW;
   the tile's flops and its full-load datapath, which are the function's own, take 19.3 of the 23.29 mW,
