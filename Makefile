@@ -605,15 +605,15 @@ check-macro-places-selftest:
 	CHECK_SCRATCH=$(CHECKS_BUILD)/macro_places_selftest scripts/test_check_macro_places.sh
 
 # Hold cells traced to the register pairs they serve, with both clock paths, on routed layouts: release 1.1's by default, or
-# make hold-diagnosis DIAG_TILE_DB=... DIAG_TOP_DB=... DIAG_TILE_BUILD=... DIAG_OUT=... Reports in DIAG_OUT.
+# make hold-diagnosis DIAG_TILE_DB=... DIAG_TOP_DB=... DIAG_TILE_BUILD=... DIAG_DIR=... Reports in DIAG_DIR.
 DIAG_TILE_DB ?= $(TILE_ECO1_BUILD)/final/$(TILE).odb
 DIAG_TOP_DB ?= $(TOP_BUILD)/final/$(TOP).odb
 DIAG_TILE_BUILD ?= $(TILE_ECO1_BUILD)
-DIAG_OUT ?= build/hold_diagnosis/release_1.1
+DIAG_DIR ?= build/hold_diagnosis/release_1.1
 .PHONY: hold-diagnosis
 hold-diagnosis:
-	LAYOUT='$(call layout,)' DIAG_DB=$(DIAG_TILE_DB) DIAG_SCRATCH=$(DIAG_OUT) scripts/hold_diagnosis.sh tile
-	LAYOUT='$(call layout,)' DIAG_DB=$(DIAG_TOP_DB) DIAG_SCRATCH=$(DIAG_OUT) TILE_BUILD=$(DIAG_TILE_BUILD) scripts/hold_diagnosis.sh top
+	LAYOUT='$(call layout,)' DIAG_DB=$(DIAG_TILE_DB) DIAG_SCRATCH=$(DIAG_DIR) scripts/hold_diagnosis.sh tile
+	LAYOUT='$(call layout,)' DIAG_DB=$(DIAG_TOP_DB) DIAG_SCRATCH=$(DIAG_DIR) TILE_BUILD=$(DIAG_TILE_BUILD) scripts/hold_diagnosis.sh top
 
 ## Hand-off and sign-off
 
