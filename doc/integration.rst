@@ -942,6 +942,12 @@ layout of every cell is new, so you need release 1.2's views and must not mix th
 each chain is new: take the positions and inversions of a tile's flops from release 1.2's chain
 report (``build/cem_tile_1p2/scan_chains.txt``), as the specification's scan section says.
 
+Release 1.2 is not signed off. Sign-off of the tile (``cem_tile_1p2``) and of the top
+(``cem_top_1p2``) passes every check and ends OPEN on one item each, the power goal of the release:
+23.29 mW for a tile against 22.50 mW, and 275.33 mW for the top against 270.2 mW (run r18). Both
+are below release 1.1's 23.68 and 278.59 mW, and the specification's idle and partial-load ratios
+hold (12.3 % and 34.1 % of full load, table below).
+
 ``make handoff`` writes release 1.2's views beside the others, in ``build/handoff/cem_top-1.2/`` and
 ``build/handoff/cem_tile-1.2/``: GDS, LEF, Liberty at SS, TT and FF (libraries ``cem_tile_1_2_slow``
 and so on), netlist, SPEF, the self-contained SDC of each mode, the power and activity of the three
@@ -1006,10 +1012,10 @@ apart from the function's cells, and ``synth_cells`` in sign-off is the function
      - +5.2 ps, +0.8 ps
    * - Power at full load, sign-off (tile lane 3; top with memories at their estimate)
      - 23.68 mW, 278.59 mW
-     - 23.29 mW, not read before this record (power check passed its limits)
+     - 23.29 mW, 275.33 mW
    * - Static drop, tile and top
      - 0.52 %, 1.60 %
-     - 0.45 %, not read before this record
+     - 0.45 %, 1.60 %
    * - Hold cells (tile, top's own)
      - 2,501, 1,802
      - 118, 265
@@ -1018,7 +1024,7 @@ apart from the function's cells, and ``synth_cells`` in sign-off is the function
      - 288, 420
    * - Tiles' registers against the top's, mean at SS
      - 54.7 ps later
-     - 42.1 ps later
+     - 59.2 ps later
    * - Cells of each tile, placed
      - 32,718
      - 31,758, of which 1,128 spare cells

@@ -216,6 +216,6 @@ row, with the report lines behind it, is in the file named in the last column.
      - tile +5.2, top +0.8
      - 0
      - 0
-     - 4,950.8 (tile), not read (top's own cells)
+     - 4,950.8 (tile), 2,168.3 (top's own cells)
      - 030c8a2 (tile), afa3826 (top)
      - r18_release_1_2.rst

@@ -142,9 +142,11 @@ Before and after
 ----------------
 
 Release 1.1's figures come from r15 and from this session's runs on its layouts (hold cells, clock
-buffers, the power run); release 1.2's from the sign-off runs of this record (``cem_tile_1p2``,
-``cem_top_1p2``, commits 030c8a2 and dec393e, whose flow inputs are the same) and ``make
-check-hold-cells``. Setup is at SS, hold at the corner named.
+buffers, the power run); release 1.2's from the sign-off runs of this record (``cem_tile_1p2`` on 030c8a2, ``cem_top_1p2`` on
+the layout of afa3826, whose tile is the same), from each final layout's flow report (clock buffers,
+the top's clock power, placed cells) and from ``make check-hold-cells``, all on those layouts. The
+tiles' and the top's register arrivals come from ``scripts/handoff_figures.sh`` on the final
+databases. Setup is at SS, hold at the corner named, unless a row names them.
 
 .. list-table:: Tile
    :header-rows: 1
@@ -197,25 +199,43 @@ check-hold-cells``. Setup is at SS, hold at the corner named.
      - Release 1.2
    * - hold cells (``check-hold-cells``)
      - 1,802: 627 on scan hops, 1,175 functional
-     - 398: 31 on scan hops, 367 functional
+     - 265: 40 on scan hops, 225 functional
    * - of these at the input registers, memories, ``dac_code`` ports
      - 773, 187, 176
-     - 306, 43, 12
+     - 161, 45, 10
    * - port buffers sized as delay cells
      - 223
-     - 386
+     - 408
    * - clock buffers
      - 375
-     - 417
+     - 420
+   * - clock power at full load (flow's final report, TT)
+     - 
+     - 2.24 mW
+   * - power at full load, eight tiles and memories included (sign-off)
+     - 278.59 mW
+     - 275.33 mW
+   * - setup, ``func``: SS, TT, FF
+     - +138.5 ps at SS
+     - +77.6, +219.3, +298.1 ps
+   * - hold, ``func``: SS, TT, FF
+     - +10.1 ps (worst)
+     - +10.0, +7.8, +0.8 ps
+   * - IR drop, VDD and VSS (sign-off)
+     - 
+     - 1.60 %, 1.12 %
+   * - cell area of the top's own cells (sign-off)
+     - 2,134.4 um2
+     - 2,168.3 um2, spare cells included
    * - placed cells, tiles and memories aside
      - 15,988
-     - 15,707, of which 1,077 spare cells
+     - 15,670, of which 1,077 spare cells
    * - tiles' registers against the top's, mean at SS
      - 54.7 ps later (529.1 against 474.4 ps)
-     - 42.1 ps later (568.3 against 526.3 ps)
+     - 59.2 ps later (580.2 against 521.0 ps)
    * - the same at FF
      - 
-     - 21.6 ps later (307.2 against 285.6 ps)
+     - 33.9 ps later (313.2 against 279.3 ps)
 
 Sign-off of the top took three runs. The first (``runs/r18_top_signoff_first_report.txt``, on
 030c8a2) failed the port window: lane 7's input registers stood 54.6 ps before the registers' mean
@@ -224,14 +244,22 @@ tree drifted 33 ps from the placement's estimate; the taps now keep each lane be
 and 20 ps after the mean, with delay buffers behind the tap. The second
 (``runs/r18_top_signoff_second_report.txt``, on 9e8062a) read a tile's scan input 0.5 ps short of
 hold at FF, with hold repaired to 6 ps on the flow's extraction; the top now repairs to 10 ps there,
-as release 1.1 does, which took it from 208 to 265 hold cells. The third, on afa3826:
-slack (top +77.6 ps setup at SS, +0.8 ps hold at FF), clocks, power, ir, lvs, gatesim, drc and 20 more checks passed; mutants were still running when this record was written, and the verdict is not recorded here.
+as release 1.1 does, which took it from 208 to 265 hold cells. The third layout, afa3826, was
+signed off twice: a first run passed 27 checks, drc among them, and was stopped in its mutants; the
+second (``runs/r18_top_signoff_final_report.txt``, recorded in ``runs/signoff.csv``) ran to its
+verdict, SIGNOFF OPEN, with 28 checks passed and two open: ``goals`` (power 275.33 mW against the
+goal of 270.2 mW, listed in ``tb/pending``) and ``levels`` (the tile's own run is OPEN on its power
+goal). Its worst slacks are +77.6 ps setup at SS and +0.8 ps hold at FF, on ``sym_data[66]`` into
+lane 1's input register; IR drop is 1.60 % on VDD.
 
 The tile's slower edges put its registers 38 ps later behind its pin, and the top's tree, which
-balances the tiles' pins early by their insertion, grew by as much, so the top's registers arrive
-52 ps later at SS than in release 1.1. The tiles' registers are now 42 ps after the top's, against
-55 ps, and the top's input registers carry the larger derate on that longer tree, which is most of
-their 306 hold cells. The tile-to-top figures are those of ``flow/common/handoff_figures.tcl`` run
+balances the tiles' pins early by their insertion, grew with it, so the top's registers arrive 47 ps
+later at SS than in release 1.1. On the first top layout (030c8a2) the tiles' registers stood 42.1
+ps after the top's at SS; on the final one they stand 59.2 ps after (33.9 ps at FF), against 54.7 ps
+in release 1.1. The tiles' clock pins spread over 33.7 ps at SS (282.3 to 315.9 ps) and their mean
+sits 12 ps later than on the first layout; this record does not trace that move in the tree builder's
+result to a setting. The top's input registers carry the larger derate on the longer tree, which is
+most of their 161 hold cells. The tile-to-top figures are those of ``flow/common/handoff_figures.tcl`` run
 at each corner on the final databases.
 
 Spare cells
@@ -277,10 +305,14 @@ Not done
   through both levels' builds and was stopped in its hand-off, once the top's first sign-off had
   failed in the working tree. Releases 1.0 and 1.1
   rebuild to the same DEFs as in r16, whose clean run passed.
-- ``make handoff-1p2`` wrote release 1.2's views on an earlier layout of this session, not on the
-  final one; ``make handoff`` writes them on a fresh build.
-- The top's input registers still carry 158 of its 265 hold cells, on the derate of a tree that
-  release 1.2's tile made 52 ps deeper; a tile with sharper edges would give some of it back at the
+- ``make handoff-1p2`` first wrote release 1.2's views on an earlier layout; it was run again on the
+  final layouts (14 minutes, its own hand-off test and power runs passing), and those are the views
+  that the integration guide describes.
+- The top's input registers still carry 161 of its 265 hold cells (158 on functional paths), on the
+  derate of a tree that release 1.2's tile made 47 ps deeper; a tile with sharper edges would give some of it back at the
   cost of the tile's clock power.
+- The tiles' registers stand 59.2 ps after the top's at SS on the final top, later than release
+  1.1's 54.7 ps, although the first top layout of this record had them at 42.1 ps; the top's worst
+  hold slack at sign-off is +0.8 ps at FF, on an input register.
 - The tile's hold slack at sign-off is +5.2 ps at FF, against +12.6 ps in release 1.1, since the
   margins were cut to the 4 to 6 ps that flat timing needs.

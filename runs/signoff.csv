@@ -64,6 +64,23 @@ cem_top,setup_slack_ns,0.13852
 cem_top,synth_cells,7833
 cem_top,timed_endpoints,24184
 cem_top,wire_length_um,522853
+cem_top_1p2,bench_lane_gbaud,26.5675
+cem_top_1p2,bench_latency_cycles,7
+cem_top_1p2,bench_load_end_ns,7156
+cem_top_1p2,bench_load_start_ns,6214
+cem_top_1p2,cell_area_um2,2168.32
+cem_top_1p2,core_area_um2,89259.8
+cem_top_1p2,die_area_um2,89259.8
+cem_top_1p2,excepted_endpoints,2180
+cem_top_1p2,exceptions,16
+cem_top_1p2,hold_slack_ns,0.000795
+cem_top_1p2,max_delays_ns,0.941
+cem_top_1p2,period_ns,0.941
+cem_top_1p2,power_mw,275.334
+cem_top_1p2,setup_slack_ns,0.07757
+cem_top_1p2,synth_cells,7842
+cem_top_1p2,timed_endpoints,24184
+cem_top_1p2,wire_length_um,525451
 cem_top_eco1,bench_lane_gbaud,26.5675
 cem_top_eco1,bench_latency_cycles,7
 cem_top_eco1,bench_load_end_ns,7156

@@ -17,8 +17,8 @@ a drop-in replacement with the same pins and outline, with 118 hold cells in the
 2,501, 265 at the top instead of 1,802, a lighter clock tree and spare-cell groups for metal-only
 changes. Releases 1.0 and 1.1 are signed off (SIGNOFF PASS on `cem_tile` and `cem_top` in r13, on
 `cem_tile_eco1` and `cem_top_eco1` in r15). Release 1.2 is not signed off: sign-off gives SIGNOFF
-OPEN on `cem_tile_1p2`, whose only open item is its power goal, and the top's run was still going when
-this was written (r18).
+OPEN on `cem_tile_1p2` and on `cem_top_1p2`, whose only open items are the power goals of the release
+(23.29 mW against 22.50 for the tile, 275.33 mW against 270.2 for the top; r18).
 Release 1.0's figures come from the runs of r12 and r13 (commits 53de537 for the tile and 672ea20
 for the top, whose flow inputs are the same), release 1.1's from r15 (commit f02524d) and release
 1.2's from r18 (commits 030c8a2 for the tile and afa3826 for the top, whose flow inputs for the
@@ -39,14 +39,14 @@ tile are the same).
 | Tile starting utilization | 58% | 58.0% at the floorplan, 63.3% routed | r13, 53de537 | 63.5% routed | 58.2% at the floorplan, 63.7% routed |
 | Top strip utilization, macros counted | 52% | 44.1% routed; the nets past the profile memories set the strip | r11, r13, 672ea20 | 44.1%, unchanged | 44.3% routed |
 | Channels between tiles | at most 10 um | 0.54 um | r11, r13, 672ea20 | unchanged, 0.54 um | unchanged, 0.54 um |
-| Static IR drop at full load | 1.0% tile, 2.0% top | tile 0.52%, top 1.60% with the tiles' current | r13, 53de537 and 672ea20 | tile 0.52%, top 1.60% | tile 0.45%, top not read before this record |
+| Static IR drop at full load | 1.0% tile, 2.0% top | tile 0.52%, top 1.60% with the tiles' current | r13, 53de537 and 672ea20 | tile 0.52%, top 1.60% | tile 0.45%, top 1.60% with the tiles' current |
 | Idle power | within 15% of full load | 12.1% (23.52 of 193.62 mW) | r12, 672ea20 | 12.2% (23.62 of 194.03 mW) | 12.3% (23.39 of 190.89 mW) |
 | Partial-load power | within 35% of full load | 34.0% (65.85 of 193.62 mW) | r12, 672ea20 | 34.0% (65.95 of 194.03 mW) | 34.1% (65.01 of 190.89 mW) |
 | Flops behind clock gates | at least 90% | 97.89% over both levels | r13 (check-gating), 672ea20 | 97.89% | 97.24% (36,632 of 37,672 flops; spare flops ungated) |
 | SLVT share of cells | at most 32% | 0% of 277,112 cells | r13 (check-vt), 672ea20 | 0% of 277,712 cells | 0% of 269,714 cells |
-| Full sign-off at both levels | SIGNOFF PASS | tile PASS, top PASS | r13, 53de537 and 672ea20 | tile PASS, top PASS | tile OPEN on its power goal alone; top: 27 checks passed, mutants still running when this was written |
+| Full sign-off at both levels | SIGNOFF PASS | tile PASS, top PASS | r13, 53de537 and 672ea20 | tile PASS, top PASS | tile OPEN and top OPEN, each on its power goal alone (the top's `levels` item follows the tile's verdict) |
 | ECO size (release 1.1's goals) | at most 250 cells added to the tile, none moved; none added at the top | | | 75 added, 0 moved, 0 removed, 277 nets rerouted; top 0 added | |
-| Power at full load (release 1.2's goals) | tile at most 22.50 mW, top at most 270.2 mW | tile 23.62 mW, top 278.10 mW (r13) | | tile 23.68 mW, top 278.59 mW | tile 23.29 mW, top not read before this record (power check passed its limits), both open |
+| Power at full load (release 1.2's goals) | tile at most 22.50 mW, top at most 270.2 mW | tile 23.62 mW, top 278.10 mW (r13) | | tile 23.68 mW, top 278.59 mW | tile 23.29 mW, top 275.33 mW, both open in `tb/pending` |
 | Hold cells (release 1.2's goals) | at most 500 in each level | | | tile 2,501, top 1,802 | tile 118, top 265 (`check-hold-cells`) |
 
 The runs are recorded in [runs/index.rst](runs/index.rst), with excerpts of the sign-off reports
@@ -134,7 +134,9 @@ cells sat, and why) and r18 (the runs, before and after).
   1,128 cells in the tile, 1,077 at the top, listed with their places in each level's hand-off.
 - `cem_tile_1p2`: SIGNOFF OPEN in r18; every check passes and the goal of 22.50 mW is open at
   23.29 mW (release 1.1: 23.68 mW).
-- `cem_top_1p2`: SIGNOFF not yet known in r18; the 27 checks that had ended passed, drc among them (mutants were still running when this was written), and its power goal is open in `tb/pending`.
+- `cem_top_1p2`: SIGNOFF OPEN in r18; 28 checks pass, and two are open: its power goal (275.33 mW
+  against 270.2; release 1.1: 278.59 mW) and `levels`, which reads the tile's OPEN verdict. Worst
+  slack +77.6 ps setup at SS and +0.8 ps hold at FF; IR drop 1.60%.
 - Open, in `tb/pending` with figure and cause: both power goals. Three attempts (r18) took the hold
   cells' power from 0.31 to 0.02 mW and the tree's by 0.33 mW, and a denser placement gave 23.23 mW;
   the tile's flops and its full-load datapath, which are the function's own, take 19.3 of the 23.29 mW,
