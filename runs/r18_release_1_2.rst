@@ -138,6 +138,19 @@ their logic 11.0 mW and the inverters behind the flops' inverted outputs 1.18 mW
 that the goal names. The goal stays open in ``tb/pending`` at 23.29 mW: the layout alone cannot
 take 5 % from a tile whose power is that of its registers and datapath switching in every cycle.
 
+A probe at synthesis, not carried to layout, asked whether a mapping that prices power would find
+the rest. The tile was synthesized again from release 1.1's patched sources with the power weight of
+the synthesis tool at 1 and at 3, judged by the register-transfer run of the full-load workload
+(``+test=workload``, seed 1, activity of lane 3's tile), and each netlist and release 1.2's own were
+rated by the synthesis tool's power estimate under that same activity (slow-corner libraries, so
+the figures are relative only): 5.514 mW for release 1.2's netlist, 5.486 mW (0.5 % less) at weight
+1 and 5.480 mW (0.6 % less) at weight 3, for 0.8 % and 1.3 % more cell area (worst slack before
+repair, by the tool's own estimate, -47.6 and -55.4 ps against -70.1 ps). Registers
+take 2.35 mW of the estimate in all three, since the register policy that keeps every register of
+the text (needed for the equivalence proof) leaves the tool no data-driven clock gates. A gain of
+0.6 % is a sixth of the 3.4 % still missing, so the probe was not carried to layout; the scripts and
+the activity dump stayed in a scratch folder and are not part of the repository.
+
 Before and after
 ----------------
 
