@@ -269,9 +269,12 @@ The tile's slower edges put its registers 38 ps later behind its pin, and the to
 balances the tiles' pins early by their insertion, grew with it, so the top's registers arrive 47 ps
 later at SS than in release 1.1. On the first top layout (030c8a2) the tiles' registers stood 42.1
 ps after the top's at SS; on the final one they stand 59.2 ps after (33.9 ps at FF), against 54.7 ps
-in release 1.1. The tiles' clock pins spread over 33.7 ps at SS (282.3 to 315.9 ps) and their mean
-sits 12 ps later than on the first layout; this record does not trace that move in the tree builder's
-result to a setting. The top's input registers carry the larger derate on the longer tree, which is
+in release 1.1. The tiles' clock pins spread over 33.7 ps at SS (282.3 to 315.9 ps). After the tree,
+the top's flow delays each tile's clock pin by buffers until the hold slack into the tile and out of it
+are about even (``flow/top/tile_clocks.tcl``), once after the tree and again after routing: on the
+final layout six tiles got two such buffers after the tree and ``u_tile_3`` and ``u_tile_4`` one,
+and four tiles one more after routing (``build/cem_top_1p2/logs/cts.log`` and ``route.log``). The
+tiles stand this late by that step, for hold at their edge, and not by the tree's balance. The top's input registers carry the larger derate on the longer tree, which is
 most of their 161 hold cells. The tile-to-top figures are those of ``flow/common/handoff_figures.tcl`` run
 at each corner on the final databases.
 
