@@ -315,12 +315,15 @@ Not done
 
 - ``signoff run --release`` was not run on release 1.2: both power goals are open, and the release
   bars allow no open item.
-- ``make signoff`` was not run end to end from a clean checkout in this session. A clean clone of
-  e8a6cfd ran releases 1.0's tile (SIGNOFF PASS) and most of its top (24 checks passed, stopped before
-  drc and mutants to free the machine), and a clean clone of dec393e ran ``make signoff-1.2``
-  through both levels' builds and was stopped in its hand-off, once the top's first sign-off had
-  failed in the working tree. Releases 1.0 and 1.1
-  rebuild to the same DEFs as in r16, whose clean run passed.
+- ``make signoff`` of all three releases was not run in one piece from a clean checkout. A clean
+  clone of 1a0fbd2 ran release 1.2's part (``runs/r18_clean_signoff_1_2.txt``): its builds, 31
+  minutes; ``make signoff-1.2``, 124 minutes, with SIGNOFF OPEN on ``cem_tile_1p2`` (goals alone) and
+  SIGNOFF FAIL on ``cem_top_1p2`` on its ``record`` item alone, since that commit predates the one that
+  recorded the top (its figures equal the recorded ones), beside the open goals and ``levels``; and
+  ``make checks-1p2``, 9 minutes, every check passing. Its layouts equal the working build's, and
+  releases 1.0 and 1.1 rebuild there to the same DEFs as in r16, whose clean run passed; their own
+  checks passed in that clone too, but for the flat timing check, which needs their sign-off runs'
+  parasitics. Their sign-off was not run again.
 - ``make handoff-1p2`` first wrote release 1.2's views on an earlier layout; it was run again on the
   final layouts (14 minutes, its own hand-off test and power runs passing), and those are the views
   that the integration guide describes.

@@ -157,8 +157,8 @@ which also says which tool runs each step.
 
 | Command | What it does |
 |---|---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants at both levels; release 1.2's tile through global placement with its equivalence proof and its placed top, with the early sign-off of both levels and the floorplan check and its self-test; release 1.1's patch test, and lock, design and bench of release 1.2 at both levels on the patched copy. Release 1.0's and 1.1's placements are left to `make signoff`, to keep the run near 20 minutes (28 minutes on a clean clone of 9e8062a, beside a sign-off run) |
-| `make signoff` | rebuilds every release to GDS, writes the hand-off views of all three, and runs `signoff run` on `cem_tile`, `cem_top`, `cem_tile_eco1`, `cem_top_eco1`, `cem_tile_1p2` and `cem_top_1p2`, one at a time, with the project's own checks on each release and the test of release 1.1's patch (`make signoff-1.0`, `signoff-1.1`, `signoff-1.2` each alone). In r16 the clean run of releases 1.0 and 1.1 took 163 minutes. In r18 release 1.2's tile sign-off took 40 minutes, its top's about 45 and `make checks-1p2` 9, each beside other runs; a whole `make signoff` or `make signoff-1.2` was not run end to end in that session. |
+| `make ci` | the test command: lock, design, bench, coverage and mutants at both levels; release 1.2's tile through global placement with its equivalence proof and its placed top, with the early sign-off of both levels and the floorplan check and its self-test; release 1.1's patch test, and lock, design and bench of release 1.2 at both levels on the patched copy. Release 1.0's and 1.1's placements are left to `make signoff`, to keep the run near 20 minutes (30 minutes on a clean clone of 7b17903, beside a sign-off run) |
+| `make signoff` | rebuilds every release to GDS, writes the hand-off views of all three, and runs `signoff run` on `cem_tile`, `cem_top`, `cem_tile_eco1`, `cem_top_eco1`, `cem_tile_1p2` and `cem_top_1p2`, one at a time, with the project's own checks on each release and the test of release 1.1's patch (`make signoff-1.0`, `signoff-1.1`, `signoff-1.2` each alone). In r16 the clean run of releases 1.0 and 1.1 took 163 minutes. In r18 a clean clone of 1a0fbd2 took 31 minutes to build every release up to release 1.2's hand-off, 124 minutes for `make signoff-1.2`'s two sign-off runs (at `-j 4`, partly beside other runs) and 9 for `make checks-1p2` (`runs/r18_clean_signoff_1_2.txt`); a whole `make signoff` of all three releases was not run in one piece after release 1.2 landed. |
 | `make tile-1p2-STAGE`, `make top-1p2-STAGE`, `make checks-1p2`, `make spare-images`, `make hold-diagnosis` | any stage of release 1.2, its checks (hold cells and memory places among them), pictures of its spare cells, and the hold cells of a routed level traced to their register pairs |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode with every port delay as a number, and each workload's power and activity, for both levels of every release in `build/handoff/`, with release 1.2's lists of spare cells |
 | `make eco1-source`, `make eco1-patch-test` | release 1.1's patched copy of the sources, and the test that the patch applies exactly and changes nothing else |
