@@ -17,8 +17,9 @@ a drop-in replacement with the same pins and outline, with 118 hold cells in the
 2,501, 265 at the top instead of 1,802, a lighter clock tree and spare-cell groups for metal-only
 changes. Releases 1.0 and 1.1 are signed off (SIGNOFF PASS on `cem_tile` and `cem_top` in r13, on
 `cem_tile_eco1` and `cem_top_eco1` in r15). Release 1.2 is not signed off: sign-off gives SIGNOFF
-OPEN on `cem_tile_1p2` and on `cem_top_1p2`, whose only open items are the power goals of the release
-(23.29 mW against 22.50 for the tile, 275.33 mW against 270.2 for the top; r18).
+OPEN on `cem_tile_1p2` and on `cem_top_1p2`, which stay open on the power goals of the release alone
+(23.29 mW against 22.50 for the tile, 275.33 mW against 270.2 for the top; r18; the top's `levels`
+item reads the tile's OPEN verdict).
 Release 1.0's figures come from the runs of r12 and r13 (commits 53de537 for the tile and 672ea20
 for the top, whose flow inputs are the same), release 1.1's from r15 (commit f02524d) and release
 1.2's from r18 (commits 030c8a2 for the tile and afa3826 for the top, whose flow inputs for the
@@ -140,8 +141,12 @@ cells sat, and why) and r18 (the runs, before and after).
 - Open, in `tb/pending` with figure and cause: both power goals. Three attempts (r18) took the hold
   cells' power from 0.31 to 0.02 mW and the tree's by 0.33 mW, and a denser placement gave 23.23 mW;
   the tile's flops and its full-load datapath, which are the function's own, take 19.3 of the 23.29 mW,
-  so the layout alone cannot reach 5 % less. `signoff run --release` therefore cannot pass on either
-  release 1.2 configuration, and was not run.
+  so the layout alone cannot reach 5 % less; a probe at synthesis that priced power under the
+  full-load activity found 0.6 % by its own estimate and was not carried to layout. `signoff run
+  --release` therefore cannot pass on either release 1.2 configuration, and was not run.
+- The tiles' registers are clocked 59.2 ps after the top's at SS (release 1.1: 54.7 ps), set by the
+  step that delays each tile's clock pin until hold into and out of the tile is even; the top's worst
+  hold slack at sign-off is +0.8 ps at FF.
 - The project's own checks on release 1.2 (`make checks-1p2`): scan shift through every chain, reset, latency, power ratios (full load 190.89 mW, idle 12.3%, partial 34.1%), gating 97.24%, no SLVT cell, utilization (tile 63.3%, strip 44.3%), flat timing (worst hold 0.0 ps at FF, setup +19.9 ps), hold cells and memory places all pass on the final layouts and both sign-off runs' parasitics. Flat timing first failed on the 9,116 unused outputs of spare cells, which it now counts apart from the 1,000 unused outputs that it allows.
 
 For the integrator, release 1.2 drops in for release 1.1. Its views are new and carry the release in
