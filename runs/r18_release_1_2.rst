@@ -333,5 +333,14 @@ Not done
 - The tiles' registers stand 59.2 ps after the top's at SS on the final top, later than release
   1.1's 54.7 ps, although the first top layout of this record had them at 42.1 ps; the top's worst
   hold slack at sign-off is +0.8 ps at FF, on an input register.
+- Mutants survive within the bars in release 1.2's sign-off runs (the run of the clean clone drew
+  the same as the working tree's): tile 8, 92 and 108, top 11, 13, 92 and 95. Against release 1.1's
+  tile run (8, 108, 116), 116 is killed and tile 92 is new: ``prof_load`` stuck at 1 in
+  ``hi_word_needed`` of ``cem_tile_control.sv``, line 108. Read from the RTL, not proved: the
+  mutant opens the hi neighbour register's clock gate also outside a load whenever the profile
+  bus shows hi taps; where the running profile uses hi taps that gate is already open, and where
+  it does not, the operands take those taps as zero and nothing reads the extra word, so the
+  mutant changes the register's activity and no output. No test was added for it, since no output
+  of the block tells it apart.
 - The tile's hold slack at sign-off is +5.2 ps at FF, against +12.6 ps in release 1.1, since the
   margins were cut to the 4 to 6 ps that flat timing needs.

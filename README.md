@@ -144,6 +144,9 @@ cells sat, and why) and r18 (the runs, before and after).
   so the layout alone cannot reach 5 % less; a probe at synthesis that priced power under the
   full-load activity found 0.6 % by its own estimate and was not carried to layout. `signoff run
   --release` therefore cannot pass on either release 1.2 configuration, and was not run.
+- Mutants survive within the bars: tile 8, 92 and 108, top 11, 13, 92 and 95 (r18). Tile 92 is new
+  against release 1.1's run; read from the RTL, not proved, it changes only when the hi neighbour
+  register captures a word that no output reads, and no test was added for it.
 - The tiles' registers are clocked 59.2 ps after the top's at SS (release 1.1: 54.7 ps), set by the
   step that delays each tile's clock pin until hold into and out of the tile is even; the top's worst
   hold slack at sign-off is +0.8 ps at FF.
