@@ -313,8 +313,12 @@ runs, written by ``scripts/worst_paths.py``.
 Not done
 --------
 
-- ``signoff run --release`` was not run on release 1.2: both power goals are open, and the release
-  bars allow no open item.
+- ``signoff run --release`` cannot pass on release 1.2: both power goals are open, and the release
+  bars allow no open item. Run on commit 2895677 (22 and 44 minutes at ``-j 8``), it gave SIGNOFF
+  FAIL on ``cem_tile_1p2`` with the power goal its only failed item (28 passed) and on
+  ``cem_top_1p2`` with the power goal and ``levels``, which reads the tile's OPEN verdict, its only
+  failed items (29 passed); its ``record`` item found the figures equal to ``runs/signoff.csv``
+  (``runs/r18_tile_release_report.txt``, ``runs/r18_top_release_report.txt``).
 - ``make signoff`` of all three releases was not run in one piece from a clean checkout. A clean
   clone of 1a0fbd2 ran release 1.2's part (``runs/r18_clean_signoff_1_2.txt``): its builds, 31
   minutes; ``make signoff-1.2``, 124 minutes, with SIGNOFF OPEN on ``cem_tile_1p2`` (goals alone) and

@@ -143,7 +143,10 @@ cells sat, and why) and r18 (the runs, before and after).
   the tile's flops and its full-load datapath, which are the function's own, take 19.3 of the 23.29 mW,
   so the layout alone cannot reach 5 % less; a probe at synthesis that priced power under the
   full-load activity found 0.6 % by its own estimate and was not carried to layout. `signoff run
-  --release` therefore cannot pass on either release 1.2 configuration, and was not run.
+  --release` therefore cannot pass on either release 1.2 configuration: run on 2895677, it gave
+  SIGNOFF FAIL on `cem_tile_1p2` on the power goal alone (28 checks passed) and on `cem_top_1p2` on
+  the power goal and `levels` alone (29 passed; `runs/r18_tile_release_report.txt`,
+  `runs/r18_top_release_report.txt`).
 - Mutants survive within the bars: tile 8, 92 and 108, top 11, 13, 92 and 95 (r18). Tile 92 is new
   against release 1.1's run; read from the RTL, not proved, it changes only when the hi neighbour
   register captures a word that no output reads, and no test was added for it.
