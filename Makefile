@@ -615,6 +615,77 @@ hold-diagnosis:
 	LAYOUT='$(call layout,)' DIAG_DB=$(DIAG_TILE_DB) DIAG_SCRATCH=$(DIAG_DIR) scripts/hold_diagnosis.sh tile
 	LAYOUT='$(call layout,)' DIAG_DB=$(DIAG_TOP_DB) DIAG_SCRATCH=$(DIAG_DIR) TILE_BUILD=$(DIAG_TILE_BUILD) scripts/hold_diagnosis.sh top
 
+## Release 1.3
+
+# Release 1.3 keeps a lane mapping symbols until its first profile load. It is a metal-only ECO on release 1.2's routed top,
+# built on the spare cells, with the tile of release 1.2 unchanged. Its patch applies after release 1.1's, to a copy of its own.
+ECO2_SRC := build/eco2/src
+ECO2_PATCH := eco/cem_eco2.patch
+ECO2_SRC_KEY := $(call key,$(ECO2_PATCH),$(ECO1_SRC_KEY))
+ECO2_SRC_STAMP := build/eco2/stamps/src.$(ECO2_SRC_KEY)
+
+.PHONY: eco2-source
+eco2-source: $(ECO2_SRC_STAMP)
+
+# Copy release 1.1's patched sources and apply the second patch, which must fit exactly.
+$(ECO2_SRC_STAMP): | $(ECO1_SRC_STAMP)
+	$(call begin,build/eco2,src)
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	cp -r $(ECO1_SRC)/rtl $(ECO1_SRC)/model $(ECO1_SRC)/tb $(ECO1_SRC)/doc $(ECO2_SRC)/
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO2_SRC) < $(ECO2_PATCH) 2>&1 | tee build/eco2/logs/src.log
+	touch $@
+
+# The patched top is synthesized on release 1.2's tile views, as the reference of the equivalence check.
+TILE_1P3_BUILD := build/cem_tile_1p3
+TOP_1P3_BUILD := build/cem_top_1p3
+release_1p3 = $(MAKE) FLOW_RELEASE=1p2 TILE_BUILD=$(TILE_1P2_BUILD) TOP_BUILD=$(TOP_1P3_BUILD) \
+  TILE_CONFIG=cem_tile_1p3 TOP_CONFIG=cem_top_1p3 TOP_PNG=build/cem_top_1p3.png \
+  TILE_RTL='$(addprefix $(ECO1_SRC)/,$(TILE_RTL))' TOP_RTL='$(addprefix $(ECO2_SRC)/,$(TOP_RTL))'
+
+.PHONY: top-1p3-synth top-1p3 top-1p3-final tile-1p3
+top-1p3-synth: | $(ECO2_SRC_STAMP)
+	$(release_1p2) tile-views
+	$(release_1p3) top-synth
+
+# The change on release 1.2's final top: spare cells rewired, the changed nets routed, and a new final database, GDS and spare list.
+TOP_1P3_KEY = $(call key,$(TOP_SDC) flow/common/corners.tcl flow/common/design.tcl flow/common/checks.tcl flow/common/summary.tcl \
+  flow/top/settings.tcl flow/top/release_1p2.tcl eco/top_1p3.tcl flow/top/merge_gds.py \
+  $(wildcard $(TOP_1P2_BUILD)/final/$(TOP).def $(TOP_1P2_BUILD)/final/spare_cells.txt $(TILE_1P2_BUILD)/final/$(TILE).def))
+top-1p3: | $(ECO2_SRC_STAMP)
+	$(release_1p2) tile-views top-final
+	$(MAKE) top-1p3-synth
+	$(MAKE) top-1p3-final
+
+top-1p3-final: $(TOP_1P3_BUILD)/stamps/final.$(TOP_1P3_KEY)
+
+$(TOP_1P3_BUILD)/stamps/final.%:
+	$(call begin,$(TOP_1P3_BUILD),final)
+	FLOW_RELEASE=1p2 BUILD=$(TOP_1P3_BUILD) TILE_BUILD=$(TILE_1P2_BUILD) ECO_START=$(TOP_1P2_BUILD)/final/$(TOP).odb \
+	  ECO_START_SPARES=$(TOP_1P2_BUILD)/final/spare_cells.txt $(call layout,eco/top_1p3.tcl) 2>&1 | tee $(TOP_1P3_BUILD)/logs/final.log
+	GDS_DEF=$(TOP_1P3_BUILD)/final/$(TOP).def GDS_OUT=$(TOP_1P3_BUILD)/final/$(TOP).gds \
+	  TILE_LEF=$(TILE_1P2_BUILD)/views/$(TILE).lef TILE_GDS=$(TILE_1P2_BUILD)/final/$(TILE).gds \
+	  klayout -zz -r flow/top/merge_gds.py 2>&1 | tee $(TOP_1P3_BUILD)/logs/gds.log
+	test -s $(TOP_1P3_BUILD)/final/$(TOP).gds
+	touch $@
+
+# Release 1.2's tile, unchanged, with a start database for the frozen check read from its final DEF: the check refuses a start
+# file equal to the final layout.
+TILE_1P3_KEY = $(call key,eco/start_db_tile.tcl $(wildcard $(TILE_1P2_BUILD)/final/$(TILE).def))
+tile-1p3: | $(ECO2_SRC_STAMP)
+	$(release_1p2) tile-views
+	$(MAKE) tile-1p3-start
+
+.PHONY: tile-1p3-start
+tile-1p3-start: $(TILE_1P3_BUILD)/stamps/start.$(TILE_1P3_KEY)
+
+$(TILE_1P3_BUILD)/stamps/start.%:
+	$(call begin,$(TILE_1P3_BUILD),start)
+	START_DEF=$(TILE_1P2_BUILD)/final/$(TILE).def START_DB=$(TILE_1P3_BUILD)/start/$(TILE).odb \
+	  openroad -no_init -exit eco/start_db_tile.tcl 2>&1 | tee $(TILE_1P3_BUILD)/logs/start_db.log
+	test -s $(TILE_1P3_BUILD)/start/$(TILE).odb
+	touch $@
+
 ## Hand-off and sign-off
 
 HANDOFF := build/handoff
