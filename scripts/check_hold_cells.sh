@@ -3,6 +3,7 @@
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
+source scripts/check_common.sh
 
 name=check-hold-cells
 scratch=${CHECK_SCRATCH:-build/checks/hold_cells}
@@ -33,14 +34,27 @@ for level in "${levels[@]}"; do
   db=${level}_db
   test -s "${!db}" || fail "no $level database at '${!db}'"
 
+  # Take the level's spare list, where given, as a table of name and use. Without it every spare_ cell counts as free.
+  spare_variable=CHECK_${level^^}_SPARES
+  spares=
+  if [[ -v $spare_variable ]]; then
+    spares=$scratch/${level}_spares.tsv
+    problem=$(spare_table "${!spare_variable}" "$spares") || fail "$problem"
+    echo "hold cells: spare list ${!spare_variable}: $(spare_counts "$spares") spare cells"
+  else
+    echo "hold cells: no spare list in $spare_variable, so every spare_ cell of the $level counts as free"
+  fi
+
   # Count the level's hold cells by group.
   log=$scratch/$level.log
   table=$scratch/$level.tsv
   echo "hold cells: counting the $level in ${!db}"
-  HOLD_LEVEL=$level HOLD_DB=${!db} HOLD_OUT=$table $LAYOUT scripts/hold_cells.tcl > "$log" 2>&1
+  HOLD_LEVEL=$level HOLD_DB=${!db} HOLD_OUT=$table HOLD_SPARES=$spares $LAYOUT scripts/hold_cells.tcl > "$log" 2>&1
   status=$?
   grep -E '^hold cells: ' "$log"
   grep -E '^Error' "$log" | sed 's/^/hold cells: /'
+  mismatch=$(sed -n 's/^hold cells: spare list mismatch: //p' "$log" | head -n 1)
+  [[ -z $mismatch ]] || fail "the $level's spare list ${!spare_variable} does not match ${!db}: $mismatch"
   ((status == 0)) && [[ -s $table ]] || fail "cannot count the $level's hold cells (exit $status, log $log)"
 
   # Take the total only when the table has every group and adds up to it.

@@ -43,6 +43,27 @@ report_peeks() {
   }' "$1"
 }
 
+# Hold the spare flops that a chain report names to the used spare flops of the level, both ways.
+report_spares() {
+  awk -F'\t' -v report="$1" '
+    FILENAME == ARGV[1] { use[$1] = $2; next }
+    FILENAME == ARGV[2] { flop[$1] = 1; next }
+    FNR > 1 {
+      name = $4
+      gsub(/\\/, "", name)
+      if (name ~ /^spare_/ && !(name in flop)) {
+        print name " stands at position " $2 " of chain " $1 " in " report ", but the spare list marks it " (name in use ? use[name] : "nowhere")
+        failed = 1
+        exit 1
+      }
+      chained[name] = 1
+    }
+    END {
+      if (failed) exit 1
+      for (name in flop) if (!(name in chained)) { print "used spare flop " name " is on no chain of " report; exit 1 }
+    }' "$scratch/spares.tsv" "$scratch/used_spare_flops.txt" "$1"
+}
+
 rm -rf "$scratch"
 mkdir -p "$scratch"
 echo "scan: $level, scratch $scratch, seed $seed"
@@ -57,10 +78,33 @@ else
 fi
 echo "scan: netlist from $netlist"
 prepare_netlist "$netlist" "$scratch/netlist.v" || fail "cannot read a netlist from $netlist"
-# Spare flops stay off the chains with their inputs tied, so they are counted apart.
-flops=$(grep -E '^ +SDFH[A-Za-z0-9]*_ASAP7_75t_R ' "$scratch/netlist.v" | grep -cvE '^ +[A-Za-z0-9_]+ spare_')
-spares=$(grep -E '^ +SDFH[A-Za-z0-9]*_ASAP7_75t_R spare_' "$scratch/netlist.v" | wc -l)
-echo "scan: $top netlist holds $flops scan flops and $spares spare flops"
+
+# Free spare flops stay off the chains with their inputs tied, so they are counted apart. Without the level's spare list every
+# spare_ flop counts as free, as up to release 1.2. With it, a used spare flop lies on a chain and counts as a scan flop.
+spare_variable=CHECK_${level^^}_SPARES
+spare_list=${!spare_variable:-}
+own_report=
+: > "$scratch/used_spare_flops.txt"
+if [[ -v $spare_variable ]]; then
+  problem=$(spare_table "$spare_list" "$scratch/spares.tsv") || fail "$problem"
+  problem=$(spare_netlist_match "$scratch/spares.tsv" "$spare_list" "$scratch/netlist.v" "$netlist") || fail "$problem"
+  echo "scan: spare list $spare_list: $(spare_counts "$scratch/spares.tsv") spare cells"
+  read -r flops spares < <(awk -v used_out="$scratch/used_spare_flops.txt" '
+    NR == FNR { use[$1] = $2; next }
+    /^ +SDFH[A-Za-z0-9]*_ASAP7_75t_R / {
+      if (use[$2] == "free") { spare++; next }
+      flop++
+      if (use[$2] == "used") print $2 > used_out
+    }
+    END { print flop + 0, spare + 0 }' "$scratch/spares.tsv" "$scratch/netlist.v")
+  used_flops=$(wc -l < "$scratch/used_spare_flops.txt")
+  echo "scan: $top netlist holds $flops scan flops ($used_flops of them used spares) and $spares free spare flops"
+else
+  flops=$(grep -E '^ +SDFH[A-Za-z0-9]*_ASAP7_75t_R ' "$scratch/netlist.v" | grep -cvE '^ +[A-Za-z0-9_]+ spare_')
+  spares=$(grep -E '^ +SDFH[A-Za-z0-9]*_ASAP7_75t_R spare_' "$scratch/netlist.v" | wc -l)
+  echo "scan: no spare list in $spare_variable, so every spare_ flop counts as free"
+  echo "scan: $top netlist holds $flops scan flops and $spares spare flops"
+fi
 
 # chain lengths and flops from the reports
 test -s "$tile_report" || fail "no tile chain report at $tile_report"
@@ -74,6 +118,7 @@ if [[ $level == tile ]]; then
   report_peeks "$tile_report" > "$scratch/scan_peeks.svh"
   own_lengths=$scratch/lengths.hex
   echo "scan: chain report $tile_report"
+  own_report=$tile_report
 else
   # Tile chains run through a model of the tile with the tile report's lengths, as the tile's own chains are checked at its level.
   for tile in 0 1 2 3 4 5 6 7; do
@@ -92,6 +137,7 @@ else
     echo "scan: top chains 32 and 33 from $top_report"
     report_lengths "$top_report" > "$scratch/top_chains.txt" || fail "the top chain report $top_report is out of order"
     report_peeks "$top_report" >> "$scratch/scan_peeks.svh"
+    own_report=$top_report
   elif [[ -s $stitch_log ]]; then
     echo "scan: no top chain report, so chains 32 and 33 from the stitch lines of $stitch_log, without a check of each flop"
     grep -E '^scan: chain [0-9]+ on [a-z_]+ has [0-9]+ flops' "$stitch_log" | awk '{ printf "%d %x\n", $3, $7 }' > "$scratch/top_chains.txt"
@@ -103,6 +149,14 @@ else
   grep -qx 0 "$scratch/top_lengths.hex" && fail "no length for top chain 32 or 33"
   cat "$scratch/top_lengths.hex" >> "$scratch/lengths.hex"
   own_lengths=$scratch/top_lengths.hex
+fi
+
+# spare flops on the chains
+if [[ -n $spare_list && -n $own_report ]]; then
+  problem=$(report_spares "$own_report") || fail "$problem"
+  echo "scan: the chains of $own_report hold all $used_flops used spare flops and no free one"
+elif [[ -n $spare_list ]]; then
+  echo "scan: no chain report names $top's own flops, so its used spare flops are held by count alone"
 fi
 own_flops=0
 while read -r length; do

@@ -11,11 +11,21 @@ proc is_port_buffer {inst} {
   return 0
 }
 
+# Return whether a cell is a spare cell that no change has taken: a free cell of the level's spare list where one was read,
+# else any spare_ cell. A used spare keeps its name and counts as a cell of the function.
+proc is_free_spare {inst} {
+  global spare_use
+  set name [$inst getName]
+  if {[info exists spare_use]} { return [expr {[dict exists $spare_use $name] && [dict get $spare_use $name] eq "free"}] }
+  return [string match spare_* $name]
+}
+
 # A hold cell is a buffer that hold repair inserted (hold*), or one of the kit's delay cells elsewhere. A port's own buffer is
-# no hold cell, even where hold repair sized it as a delay cell, since every input that switches has one. Spare cells never count.
+# no hold cell, even where hold repair sized it as a delay cell, since every input that switches has one. Free spare cells
+# never count.
 proc is_hold_cell {inst} {
   set name [$inst getName]
-  if {[string match spare_* $name]} { return 0 }
+  if {[is_free_spare $inst]} { return 0 }
   if {[string match hold* $name]} { return 1 }
   return [expr {[string match HB*xp67* [[$inst getMaster] getName]] && ![is_port_buffer $inst]}]
 }
@@ -220,17 +230,42 @@ if {[info exists ::env(HOLD_DB)]} {
   if {$block eq "NULL"} { error "hold cells: no block in $::env(HOLD_DB)" }
   puts "hold cells: [llength [$block getInsts]] instances in [$block getName]"
 
+  # Take the level's spare table of name and use, where given, and match it to the database both ways.
+  if {[info exists ::env(HOLD_SPARES)] && $::env(HOLD_SPARES) ne ""} {
+    set spare_use [dict create]
+    set file [open $::env(HOLD_SPARES)]
+    foreach line [split [string trimright [read $file] \n] \n] {
+      lassign [split $line \t] name use
+      dict set spare_use $name $use
+    }
+    close $file
+    set problems {}
+    dict for {name use} $spare_use {
+      if {[$block findInst $name] eq "NULL"} { lappend problems "$name of the spare list is not in the database" }
+    }
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[string match spare_* $name] && ![dict exists $spare_use $name]} { lappend problems "$name of the database is not in the spare list" }
+    }
+    foreach problem [lrange $problems 0 4] {
+      puts "hold cells: spare list mismatch: $problem"
+    }
+    if {[llength $problems]} { error "hold cells: the spare list and the database differ in [llength $problems] cells" }
+  }
+
   set cells [classify_hold_cells $level]
   set delay_cells 0
   set port_delays 0
   set spares 0
+  set used_spares 0
   foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} { incr spares; continue }
+    if {[is_free_spare $inst]} { incr spares; continue }
+    if {[string match spare_* [$inst getName]]} { incr used_spares }
     if {![string match HB*xp67* [[$inst getMaster] getName]] || [string match hold* [$inst getName]]} continue
     if {[is_port_buffer $inst]} { incr port_delays } else { incr delay_cells }
   }
   set scan_cells [llength [lmap {name entry} $cells { expr {[lindex $entry 1] eq "scan" ? $name : [continue]} }]]
-  puts "hold cells: [dict size $cells] traced, [expr {[dict size $cells] - $delay_cells}] named hold*, $delay_cells other delay cells, $spares spare cells left out"
+  puts "hold cells: [dict size $cells] traced, [expr {[dict size $cells] - $delay_cells}] named hold*, $delay_cells other delay cells, $spares free spare cells left out, $used_spares used spare cells counted as the function's"
   write_hold_table $level $cells $::env(HOLD_OUT)
   puts "hold cells: total [dict size $cells], $scan_cells on scan hops, [expr {[dict size $cells] - $scan_cells}] on functional paths, $port_delays port buffers sized as delay cells"
 }

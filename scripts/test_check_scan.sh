@@ -3,6 +3,7 @@
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
+source scripts/check_common.sh
 
 usage="usage: scripts/test_check_scan.sh tile|top"
 level=${1:-}
@@ -108,8 +109,56 @@ for case in "${cases[@]}"; do
   fi
 done
 
+# Bad spare lists of the level against the good netlist. A list that flips one spare flop, and one that leaves a cell out, need
+# the level's own list: the flop is a used one set free where the level has one, else a free one set used.
+spare_variable=CHECK_${level^^}_SPARES
+spare_list=${!spare_variable:-}
+printf 'name\tmaster\tx_um\ty_um\torientation\nspare_0_flop_0\tSDFHx1_ASAP7_75t_R\t1.000\n' > "$scratch/unparsed.txt"
+spare_cases=(
+  "unparsed|a spare list with a line of three columns|$scratch/unparsed.txt|^FAIL check-scan-$level: line 2 of .* has 3 columns, not 5"
+)
+if [[ -n $spare_list ]]; then
+  flop=$(spare_list_first "$spare_list" used '^SDFH')
+  use=free
+  if [[ -z $flop ]]; then
+    flop=$(spare_list_first "$spare_list" free '^SDFH')
+    use=used
+  fi
+  left=$(spare_list_first "$spare_list" used '')
+  [[ -n $left ]] || left=$(spare_list_first "$spare_list" free '')
+  if [[ -z $flop || -z $left ]] || ! spare_list_marked "$spare_list" "$flop" "$use" "$scratch/flipped.txt" ||
+    ! spare_list_without "$spare_list" "$left" "$scratch/left_out.txt"; then
+    echo "FAIL $name: cannot make bad copies of the spare list $spare_list"
+    exit 1
+  fi
+  spare_cases+=(
+    "flipped|spare flop $flop set $use|$scratch/flipped.txt|^FAIL check-scan-$level: ($flop stands at .* marks it free|used spare flop $flop is on no chain|the netlist holds [0-9]+ scan flops and its chains [0-9]+)"
+    "left_out|spare cell $left left out of the list|$scratch/left_out.txt|^FAIL check-scan-$level: $left of .* is not in the spare list"
+  )
+else
+  echo "self-test: no spare list in $spare_variable, so of the spare list cases only the unparsed line is tried"
+fi
+
+for case in "${spare_cases[@]}"; do
+  IFS='|' read -r label description list expected <<< "$case"
+
+  # Expect the check to fail on the list.
+  log=$scratch/$label.log
+  status=0
+  env "$spare_variable=$list" CHECK_NETLIST="$good" CHECK_SCRATCH="$scratch/$label" scripts/check_scan.sh "$level" > "$log" 2>&1 ||
+    status=$?
+  if ((status)) && grep -qE "$expected" "$log"; then
+    echo "self-test: pass, $description: the check exits $status with"
+    grep -E "^FAIL " "$log" | sed 's/^/  /'
+  else
+    echo "self-test: FAIL, $description: the check exits $status without the expected failure (log $log)"
+    failures=$((failures + 1))
+  fi
+done
+
+total=$((${#cases[@]} + ${#spare_cases[@]}))
 if ((failures)); then
-  echo "FAIL $name: $failures of ${#cases[@]} cases"
+  echo "FAIL $name: $failures of $total cases"
   exit 1
 fi
-echo "PASS $name: ${#cases[@]} damaged copies fail as expected"
+echo "PASS $name: $total damaged copies and spare lists fail as expected"
