@@ -20,7 +20,8 @@ help:
 	@echo "top:  top-synth top-floorplan top-place top-cts top-route top-eco top-final top-image top-early top-check top-ci"
 	@echo "1.1:  eco1-source eco1-patch-test tile-eco1-synth tile-eco1 tile-eco1-final tile-eco1-views tile-eco1-image top-eco1 top-eco1-image checks-eco1 handoff-eco1"
 	@echo "1.2:  tile-1p2-STAGE top-1p2-STAGE (any stage above) checks-1p2 handoff-1p2 signoff-1.2 hold-diagnosis"
-	@echo "all:  handoff signoff signoff-1.0 signoff-1.1 checks check-selftests"
+	@echo "1.3:  eco2-source eco2-patch-test top-1p3-synth top-1p3 top-1p3-image tile-1p3 checks-1p3 handoff-1p3 signoff-1.3"
+	@echo "all:  handoff signoff signoff-1.0 signoff-1.1 signoff-1.2 build-1.x signoff-runs-1.x checks-1.x checks check-selftests"
 	@echo "ci:   the continuous integration run"
 
 # Continuous integration: both levels' function checks, the tile through global placement and the placed top.
@@ -624,7 +625,7 @@ ECO2_PATCH := eco/cem_eco2.patch
 ECO2_SRC_KEY := $(call key,$(ECO2_PATCH),$(ECO1_SRC_KEY))
 ECO2_SRC_STAMP := build/eco2/stamps/src.$(ECO2_SRC_KEY)
 
-.PHONY: eco2-source
+.PHONY: eco2-source eco2-patch-test
 eco2-source: $(ECO2_SRC_STAMP)
 
 # Copy release 1.1's patched sources and apply the second patch, which must fit exactly.
@@ -635,6 +636,12 @@ $(ECO2_SRC_STAMP): | $(ECO1_SRC_STAMP)
 	cp -r $(ECO1_SRC)/rtl $(ECO1_SRC)/model $(ECO1_SRC)/tb $(ECO1_SRC)/doc $(ECO2_SRC)/
 	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO2_SRC) < $(ECO2_PATCH) 2>&1 | tee build/eco2/logs/src.log
 	touch $@
+
+# The second patch applies to a fresh copy of release 1.1's patched sources and changes nothing but what it says.
+eco2-patch-test: | $(ECO2_SRC_STAMP)
+	CHECK_SCRATCH=build/eco2/patch_test CHECK_PATCH=$(ECO2_PATCH) CHECK_COPY=$(ECO2_SRC) CHECK_BASE=$(ECO1_SRC) scripts/check_eco_patch.sh
+	CHECK_SCRATCH=build/eco2/patch_test_selftest CHECK_PATCH=$(ECO2_PATCH) CHECK_COPY=$(ECO2_SRC) CHECK_BASE=$(ECO1_SRC) \
+	  scripts/test_check_eco_patch.sh
 
 # The patched top is synthesized on release 1.2's tile views, as the reference of the equivalence check.
 TILE_1P3_BUILD := build/cem_tile_1p3
@@ -685,6 +692,33 @@ $(TILE_1P3_BUILD)/stamps/start.%:
 	  openroad -no_init -exit eco/start_db_tile.tcl 2>&1 | tee $(TILE_1P3_BUILD)/logs/start_db.log
 	test -s $(TILE_1P3_BUILD)/start/$(TILE).odb
 	touch $@
+
+# Pictures of release 1.3's top: build/cem_top_1p3.png, and build/cem_top_1p3_change.png with the used spare cells and new nets
+# highlighted over the west strip.
+.PHONY: top-1p3-image
+top-1p3-image: | $(ECO2_SRC_STAMP)
+	$(MAKE) top-1p3
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$${XDG_RUNTIME_DIR:-/tmp/runtime-$$(id -u)} \
+	  BUILD=$(TOP_1P3_BUILD) TILE_BUILD=$(TILE_1P2_BUILD) STAGE=final/$(TOP) IMAGE_PNG=build/cem_top_1p3.png \
+	  openroad -no_init -exit flow/top/picture.tcl 2>&1 | tee $(TOP_1P3_BUILD)/logs/image.log
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$${XDG_RUNTIME_DIR:-/tmp/runtime-$$(id -u)} \
+	  IMAGE_DEF=$(TOP_1P3_BUILD)/final/$(TOP).def IMAGE_SPARES=$(TOP_1P3_BUILD)/final/spare_cells.txt IMAGE_PNG=build/cem_top_1p3_change.png \
+	  IMAGE_LEFS='$(MEMORY_LEFS) $(TILE_1P2_BUILD)/views/$(TILE).lef' openroad -no_init -exit eco/picture_1p3.tcl 2>&1 | tee $(TOP_1P3_BUILD)/logs/change_image.log
+	test -s build/cem_top_1p3.png -a -s build/cem_top_1p3_change.png
+
+# The project's checks on release 1.3: release 1.2's tile and 1.3's top, the patched RTL, bench and model, the sign-off runs'
+# parasitics, the top's chains as the change left them, and both levels' spare lists, in which a used spare is a cell of the
+# function.
+.PHONY: checks-1p3
+checks-1p3: | $(ECO2_SRC_STAMP)
+	$(MAKE) -k checks check-hold-cells check-macro-places CHECKS_BUILD=build/checks_1p3 \
+	  CHECK_TILE_NETLIST=$(TILE_1P2_BUILD)/final/$(TILE).v CHECK_TOP_NETLIST=$(TOP_1P3_BUILD)/final/$(TOP).v \
+	  CHECK_TOP_FINAL=$(TOP_1P3_BUILD)/final/$(TOP).v CHECK_RTL='$(addprefix $(ECO2_SRC)/,$(CHECK_RTL))' \
+	  CHECK_TILE_RUN=build/signoff/cem_tile_1p3 CHECK_TOP_RUN=build/signoff/cem_top_1p3 CHECK_SOURCE=$(ECO2_SRC) \
+	  CHECK_TILE_DEF=$(TILE_1P2_BUILD)/final/$(TILE).def CHECK_TOP_DEF=$(TOP_1P3_BUILD)/final/$(TOP).def TILE_BUILD=$(TILE_1P2_BUILD) \
+	  CHECK_TILE_CHAINS=$(TILE_1P2_BUILD)/scan_chains.txt CHECK_CHAINS=$(TOP_1P3_BUILD)/scan_chains.txt \
+	  CHECK_TILE_DB=$(TILE_1P2_BUILD)/final/$(TILE).odb CHECK_TOP_DB=$(TOP_1P3_BUILD)/final/$(TOP).odb \
+	  CHECK_TILE_SPARES=$(TILE_1P2_BUILD)/final/spare_cells.txt CHECK_TOP_SPARES=$(TOP_1P3_BUILD)/final/spare_cells.txt
 
 ## Hand-off and sign-off
 
@@ -854,33 +888,146 @@ $(HANDOFF)/stamps/power_1p2.%: | $(ECO1_SRC_STAMP)
 	done
 	touch $@
 
+# Release 1.3's views, named as release 1.2's are: the tile's are release 1.2's, renamed, and the top's are written from the
+# ECO's final database, with the spare list that marks each cell used or free.
+HANDOFF_1P3_STAGE := $(HANDOFF_WORK)/release_1.3
+HANDOFF_1P3_KEY = $(call key,$(HANDOFF_SCRIPTS) flow/top/settings.tcl flow/top/release_1p2.tcl $(wildcard constraints/*.sdc) \
+  $(wildcard $(TILE_1P2_BUILD)/final/$(TILE).def $(TOP_1P3_BUILD)/final/$(TOP).def $(TOP_1P3_BUILD)/final/spare_cells.txt))
+HANDOFF_1P3_POWER_KEY = $(call key,scripts/handoff_power.sh scripts/check_power.sh scripts/check_power.tcl scripts/check_common.sh \
+  tools/activity.sh tests/power_window.sv $(wildcard $(TILE_1P2_BUILD)/final/$(TILE).def $(TOP_1P3_BUILD)/final/$(TOP).def),$(ECO2_SRC_KEY))
+handoff: handoff-1p3
+
+.PHONY: handoff-1p3 handoff-1p3-views handoff-1p3-power
+handoff-1p3: | $(ECO2_SRC_STAMP)
+	$(MAKE) build-1.3
+	$(MAKE) handoff-1p3-power
+
+handoff-1p3-views: $(HANDOFF)/stamps/handoff_1p3.$(HANDOFF_1P3_KEY)
+handoff-1p3-power: $(HANDOFF)/stamps/power_1p3.$(HANDOFF_1P3_POWER_KEY)
+
+$(HANDOFF)/stamps/handoff_1p3.%:
+	$(call begin,$(HANDOFF),handoff_1p3)
+	rm -rf $(HANDOFF_1P3_STAGE) $(HANDOFF)/$(TILE)-1.3 $(HANDOFF)/$(TOP)-1.3
+	mkdir -p $(HANDOFF_1P3_STAGE)
+	cp -r $(HANDOFF_1P2_STAGE)/$(TILE) $(HANDOFF_1P3_STAGE)/$(TILE)
+	for corner in slow typical fast; do \
+	  FLOW_RELEASE=1p2 BUILD=$(TOP_1P3_BUILD) TILE_BUILD=$(TILE_1P2_BUILD) HANDOFF_LEVEL=$(TOP) HANDOFF_CORNER=$$corner \
+	    HANDOFF_DIR=$(HANDOFF_1P3_STAGE)/$(TOP) $(call layout,flow/common/handoff.tcl) 2>&1 | tee $(HANDOFF)/logs/$(TOP)-1.3.$$corner.log; \
+	done
+	for mode in func shift; do \
+	  FLOW_RELEASE=1p2 BUILD=$(TOP_1P3_BUILD) TILE_BUILD=$(TILE_1P2_BUILD) HANDOFF_LEVEL=$(TOP) HANDOFF_MODE=$$mode \
+	    HANDOFF_DIR=$(HANDOFF_1P3_STAGE)/$(TOP) HANDOFF_WORK=$(HANDOFF_WORK)/sdc_1.3 \
+	    $(call layout,flow/common/handoff_sdc.tcl) 2>&1 | tee $(HANDOFF)/logs/$(TOP)-1.3.$$mode.sdc.log; \
+	done
+	cp $(TOP_1P3_BUILD)/final/$(TOP).gds $(TOP_1P3_BUILD)/final/$(TOP).v $(HANDOFF_1P3_STAGE)/$(TOP)/
+	cp $(TOP_1P3_BUILD)/final/spare_cells.txt $(HANDOFF_1P3_STAGE)/$(TOP)/$(TOP)_spare_cells.txt
+	LAYOUT='$(call layout,)' HANDOFF_DIR=$(HANDOFF_1P3_STAGE) HANDOFF_WORK=$(HANDOFF_WORK)/sdc_1.3 \
+	  HANDOFF_TILE_BUILD=$(TILE_1P2_BUILD) HANDOFF_TOP_BUILD=$(TOP_1P3_BUILD) TILE_BUILD=$(TILE_1P2_BUILD) \
+	  scripts/handoff_sdc_test.sh 2>&1 | tee $(HANDOFF)/logs/sdc_test-1.3.log
+	for level in $(TILE) $(TOP); do \
+	  mkdir -p $(HANDOFF)/$$level-1.3; \
+	  for file in $(HANDOFF_1P3_STAGE)/$$level/$$level[._]*; do \
+	    name=$$(basename $$file); \
+	    target=$(HANDOFF)/$$level-1.3/$$level-1.3$${name#$$level}; \
+	    case $$name in \
+	      *.lib) sed -E "s/^library \($${level}_([a-z]+)\)/library ($${level}_1_3_\1)/" $$file > $$target ;; \
+	      *) cp $$file $$target ;; \
+	    esac; \
+	  done; \
+	done
+	ls -l $(HANDOFF)/$(TILE)-1.3 $(HANDOFF)/$(TOP)-1.3
+	touch $@
+
+# Power and activity of the three workloads on release 1.3, with the parasitics of its sign-off runs where those were made.
+$(HANDOFF)/stamps/power_1p3.%: | $(ECO2_SRC_STAMP)
+	$(call begin,$(HANDOFF),power_1p3)
+	rm -rf $(HANDOFF_WORK)/power_1.3_out
+	$(check_design_environment) CHECK_TILE_NETLIST=$(TILE_1P2_BUILD)/final/$(TILE).v CHECK_TOP_NETLIST=$(TOP_1P3_BUILD)/final/$(TOP).v \
+	  CHECK_TILE_RUN=build/signoff/cem_tile_1p3 CHECK_TOP_RUN=build/signoff/cem_top_1p3 CHECK_SOURCE=$(ECO2_SRC) TILE_BUILD=$(TILE_1P2_BUILD) \
+	  CHECK_SCRATCH=$(HANDOFF_WORK)/power_1.3 HANDOFF_DIR=$(HANDOFF_WORK)/power_1.3_out scripts/handoff_power.sh 2>&1 | tee $(HANDOFF)/logs/power-1.3.log
+	for level in $(TILE) $(TOP); do \
+	  mkdir -p $(HANDOFF)/$$level-1.3; \
+	  rm -rf $(HANDOFF)/$$level-1.3/power; \
+	  cp -r $(HANDOFF_WORK)/power_1.3_out/$$level/power $(HANDOFF)/$$level-1.3/power; \
+	done
+	touch $@
+
 # Measure the integration guide's figures on the final layouts and rewrite its tables, naming the runs in HANDOFF_RUNS.
 handoff-figures: | $(HANDOFF_STAMP) $(HANDOFF_POWER_STAMP)
 	LAYOUT='$(call layout,)' HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK)/figures HANDOFF_RUNS='$(HANDOFF_RUNS)' \
 	  scripts/handoff_figures.sh 2>&1 | tee $(HANDOFF)/logs/figures.log
 
-# Rebuild every release to GDS, then run the sign-off command on each release's tile and top, one run at a time, each release
-# with the project's own checks: release 1.0, release 1.1's ECO with the test of its patch, and release 1.2.
-# make signoff-1.2 rebuilds and signs off the newest release alone.
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2
-signoff: $(HANDOFF_STAMP) $(HANDOFF_ECO1_STAMP) handoff-1p2
-	$(MAKE) signoff-1.0
-	$(MAKE) signoff-1.1
-	$(MAKE) signoff-1.2
+# Rebuild every release to GDS and sign each off, with the project's own checks: release 1.0; release 1.1's ECO with the test of
+# its patch; release 1.2; and release 1.3's ECO with the test of its patch. scripts/signoff_all.sh builds the first two beside the
+# last two, runs each release's sign-off once it and what it reads are built, four cores a run, and writes each part's time
+# to build/signoff_all/times.tsv. make signoff-1.3 rebuilds and signs off the newest release alone.
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
+signoff:
+	scripts/signoff_all.sh
 
-signoff-1.0: $(HANDOFF_STAMP)
+signoff-1.0 signoff-1.1 signoff-1.3: signoff-%:
+	$(MAKE) build-$*
+	$(MAKE) signoff-runs-$*
+	$(MAKE) checks-$*
+
+# Release 1.2's sign-off starts from release 1.1's final layouts.
+signoff-1.2:
+	$(MAKE) build-1.2
+	$(MAKE) top-eco1
+	$(MAKE) signoff-runs-1.2
+	$(MAKE) checks-1.2
+
+# builds, up to the views that the hand-off and the sign-off read
+.PHONY: build-1.0 build-1.1 build-1.2 build-1.3
+build-1.0: $(HANDOFF_STAMP)
+
+build-1.1: $(HANDOFF_ECO1_STAMP)
+
+# Each hand-off stage is keyed by the final layouts that it reads, so it is made once they are built.
+build-1.2: | $(ECO1_SRC_STAMP)
+	$(release_1p2) tile-views top-final
+	$(MAKE) handoff-1p2-views
+
+build-1.3: | $(ECO2_SRC_STAMP)
+	$(MAKE) build-1.2
+	$(MAKE) top-1p3 tile-1p3 top-1p3-image
+	$(MAKE) handoff-1p3-views
+
+# sign-off runs, the tile ahead of the top, whose levels check reads the tile's report, then the power views that read their
+# parasitics
+.PHONY: signoff-runs-1.0 signoff-runs-1.1 signoff-runs-1.2 signoff-runs-1.3
+signoff-runs-1.0:
 	signoff run signoff/$(TILE).toml -j 4
 	signoff run signoff/$(TOP).toml -j 4
-	$(MAKE) -k checks
+	$(MAKE) handoff-power
 
-signoff-1.1: $(HANDOFF_ECO1_STAMP)
+signoff-runs-1.1:
 	signoff run signoff/$(TILE_ECO1).toml -j 4
 	signoff run signoff/$(TOP_ECO1).toml -j 4
+	$(MAKE) handoff-eco1-power
+
+signoff-runs-1.2:
+	signoff run signoff/cem_tile_1p2.toml -j 4
+	signoff run signoff/cem_top_1p2.toml -j 4
+	$(MAKE) handoff-1p2-power
+
+signoff-runs-1.3:
+	signoff run signoff/cem_tile_1p3.toml -j 4
+	signoff run signoff/cem_top_1p3.toml -j 4
+	$(MAKE) handoff-1p3-power
+
+# each release's own checks
+.PHONY: checks-1.0 checks-1.1 checks-1.2 checks-1.3
+checks-1.0:
+	$(MAKE) -k checks
+
+checks-1.1:
 	$(MAKE) -k checks-eco1
 	$(MAKE) eco1-patch-test
 
-signoff-1.2: handoff-1p2
-	$(MAKE) top-eco1
-	signoff run signoff/cem_tile_1p2.toml -j 4
-	signoff run signoff/cem_top_1p2.toml -j 4
+checks-1.2:
 	$(MAKE) -k checks-1p2
+
+checks-1.3:
+	$(MAKE) -k checks-1p3
+	$(MAKE) eco2-patch-test

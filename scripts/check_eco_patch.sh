@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# ECO patch check of release 1.1
+# ECO patch check
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -8,6 +8,7 @@ name=check-eco-patch
 scratch=${CHECK_SCRATCH:-build/eco1/patch_test}
 patch_file=${CHECK_PATCH:-eco/cem_eco1.patch}
 copy=${CHECK_COPY:-build/eco1/src}
+base=${CHECK_BASE:-.}
 folders=(rtl model tb doc)
 
 # Stop with the check's FAIL line.
@@ -26,24 +27,27 @@ rm -rf "$scratch"
 mkdir -p "$scratch/base" "$scratch/patched"
 test -s "$patch_file" || fail "no patch at $patch_file"
 
-# Copy the frozen sources twice and apply the patch to one of them, with no fuzz.
-echo "eco patch: applying $patch_file to a fresh copy of ${folders[*]}"
-cp -r "${folders[@]}" "$scratch/base/"
-cp -r "${folders[@]}" "$scratch/patched/"
+# Copy the sources that the patch starts from twice and apply the patch to one of them, with no fuzz.
+echo "eco patch: applying $patch_file to a fresh copy of ${folders[*]} from $base"
+for folder in "${folders[@]}"; do
+  test -d "$base/$folder" || fail "no $folder in $base"
+  cp -r "$base/$folder" "$scratch/base/"
+  cp -r "$base/$folder" "$scratch/patched/"
+done
 patch -p1 --fuzz=0 --no-backup-if-mismatch -d "$scratch/patched" < "$patch_file" > "$scratch/patch.log" 2>&1 \
-  || { sed 's/^/  /' "$scratch/patch.log"; fail "$patch_file does not apply to the frozen sources"; }
+  || { sed 's/^/  /' "$scratch/patch.log"; fail "$patch_file does not apply to the sources in $base"; }
 sed 's/^/  /' "$scratch/patch.log"
 
-# The fresh copy must differ from the frozen sources exactly as the patch says.
+# The fresh copy must differ from the sources exactly as the patch says.
 (cd "$scratch" && diff -ruN base patched) | normalize > "$scratch/made.diff"
 normalize < "$patch_file" > "$scratch/patch.diff"
 if ! cmp -s "$scratch/made.diff" "$scratch/patch.diff"; then
   diff "$scratch/patch.diff" "$scratch/made.diff" | head -n 20 | sed 's/^/  /'
-  fail "the patched copy differs from the frozen sources otherwise than $patch_file says"
+  fail "the patched copy differs from the sources in $base otherwise than $patch_file says"
 fi
 files=$(grep -E '^\+\+\+ ' "$scratch/made.diff" | cut -c5- | tr '\n' ' ')
 hunks=$(grep -c '^@@ ' "$scratch/made.diff")
-echo "eco patch: the fresh copy differs from the frozen sources in $hunks hunks of ${files% }, as the patch says"
+echo "eco patch: the fresh copy differs from the sources in $base in $hunks hunks of ${files% }, as the patch says"
 
 # The copy that the build uses must equal the fresh one.
 test -d "$copy" || fail "no patched copy at $copy"

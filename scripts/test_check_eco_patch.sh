@@ -8,6 +8,7 @@ name=check-eco-patch-selftest
 scratch=${CHECK_SCRATCH:-build/eco1/patch_test_selftest}
 patch_file=${CHECK_PATCH:-eco/cem_eco1.patch}
 copy=${CHECK_COPY:-build/eco1/src}
+export CHECK_BASE=${CHECK_BASE:-.}
 rm -rf "$scratch"
 mkdir -p "$scratch"
 failures=0
@@ -34,10 +35,10 @@ cp -r "$copy" "$scratch/edited_copy"
 echo "// stray edit" >> "$scratch/edited_copy/rtl/cem_tile.sv"
 expect_failure edited_copy "^FAIL check-eco-patch: the build's copy .*/rtl differs" CHECK_COPY="$scratch/edited_copy"
 
-# Move the patch's context, as an edit of the frozen sources would.
-echo "self-test: a patch whose context is not in the frozen sources"
+# Move the patch's context, as an edit of the sources would.
+echo "self-test: a patch whose context is not in the sources"
 sed -E '0,/^ /s/^ (.*)$/ \1 moved/' "$patch_file" > "$scratch/moved.patch"
-expect_failure moved_context "^FAIL check-eco-patch: .* does not apply to the frozen sources" CHECK_PATCH="$scratch/moved.patch"
+expect_failure moved_context "^FAIL check-eco-patch: .* does not apply to the sources" CHECK_PATCH="$scratch/moved.patch"
 
 if ((failures)); then
   echo "FAIL $name: $failures of 2 cases"
