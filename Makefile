@@ -416,7 +416,9 @@ check-flat-timing-selftest:
 # above rebuild from the frozen sources. The change is a patch, applied to a copy of the sources under build/.
 ECO1_SRC := build/eco1/src
 ECO1_PATCH := eco/cem_eco1.patch
-ECO1_COPIED := $(sort $(wildcard rtl/*.sv rtl/models/*.sv model/*.sv tb/*.sv doc/*.rst))
+# Of the documents, the copy takes the two that the patches change, so that editing the others rebuilds nothing.
+ECO_DOCS := doc/spec.rst doc/interface.rst
+ECO1_COPIED := $(sort $(wildcard rtl/*.sv rtl/models/*.sv model/*.sv tb/*.sv) $(ECO_DOCS))
 ECO1_SRC_KEY := $(call key,$(ECO1_PATCH) $(ECO1_COPIED))
 ECO1_SRC_STAMP := build/eco1/stamps/src.$(ECO1_SRC_KEY)
 
@@ -459,7 +461,9 @@ $(ECO1_SRC_STAMP):
 	$(call begin,build/eco1,src)
 	rm -rf $(ECO1_SRC)
 	mkdir -p $(ECO1_SRC)
-	cp -r rtl model tb doc $(ECO1_SRC)/
+	cp -r rtl model tb $(ECO1_SRC)/
+	mkdir -p $(ECO1_SRC)/doc
+	cp $(ECO_DOCS) $(ECO1_SRC)/doc/
 	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO1_SRC) < $(ECO1_PATCH) 2>&1 | tee build/eco1/logs/src.log
 	touch $@
 

@@ -9,7 +9,7 @@ scratch=${CHECK_SCRATCH:-build/eco1/patch_test}
 patch_file=${CHECK_PATCH:-eco/cem_eco1.patch}
 copy=${CHECK_COPY:-build/eco1/src}
 base=${CHECK_BASE:-.}
-folders=(rtl model tb doc)
+items=(rtl model tb doc/spec.rst doc/interface.rst)
 
 # Stop with the check's FAIL line.
 fail() {
@@ -28,11 +28,13 @@ mkdir -p "$scratch/base" "$scratch/patched"
 test -s "$patch_file" || fail "no patch at $patch_file"
 
 # Copy the sources that the patch starts from twice and apply the patch to one of them, with no fuzz.
-echo "eco patch: applying $patch_file to a fresh copy of ${folders[*]} from $base"
-for folder in "${folders[@]}"; do
-  test -d "$base/$folder" || fail "no $folder in $base"
-  cp -r "$base/$folder" "$scratch/base/"
-  cp -r "$base/$folder" "$scratch/patched/"
+echo "eco patch: applying $patch_file to a fresh copy of ${items[*]} from $base"
+for item in "${items[@]}"; do
+  test -e "$base/$item" || fail "no $item in $base"
+  for copy_root in "$scratch/base" "$scratch/patched"; do
+    mkdir -p "$copy_root/$(dirname "$item")"
+    cp -r "$base/$item" "$copy_root/$item"
+  done
 done
 patch -p1 --fuzz=0 --no-backup-if-mismatch -d "$scratch/patched" < "$patch_file" > "$scratch/patch.log" 2>&1 \
   || { sed 's/^/  /' "$scratch/patch.log"; fail "$patch_file does not apply to the sources in $base"; }
@@ -51,10 +53,11 @@ echo "eco patch: the fresh copy differs from the sources in $base in $hunks hunk
 
 # The copy that the build uses must equal the fresh one.
 test -d "$copy" || fail "no patched copy at $copy"
-for folder in "${folders[@]}"; do
-  if ! diff -r "$scratch/patched/$folder" "$copy/$folder" > "$scratch/copy_$folder.diff" 2>&1; then
-    head -n 10 "$scratch/copy_$folder.diff" | sed 's/^/  /'
-    fail "the build's copy $copy/$folder differs from the fresh patched copy"
+for item in "${items[@]}"; do
+  label=${item//\//_}
+  if ! diff -r "$scratch/patched/$item" "$copy/$item" > "$scratch/copy_$label.diff" 2>&1; then
+    head -n 10 "$scratch/copy_$label.diff" | sed 's/^/  /'
+    fail "the build's copy $copy/$item differs from the fresh patched copy"
   fi
 done
 echo "PASS $name: $patch_file applies exactly, changes ${files% } in $hunks hunks and nothing else, and $copy equals the patched sources"
