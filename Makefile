@@ -919,6 +919,9 @@ $(HANDOFF)/stamps/handoff_1p3.%:
 	    HANDOFF_DIR=$(HANDOFF_1P3_STAGE)/$(TOP) $(call layout,flow/common/handoff.tcl) 2>&1 | tee $(HANDOFF)/logs/$(TOP)-1.3.$$corner.log; \
 	done
 	for mode in func shift; do \
+	  FLOW_RELEASE=1p2 BUILD=$(TILE_1P2_BUILD) HANDOFF_LEVEL=$(TILE) HANDOFF_MODE=$$mode \
+	    HANDOFF_DIR=$(HANDOFF_1P3_STAGE)/$(TILE) HANDOFF_WORK=$(HANDOFF_WORK)/sdc_1.3 \
+	    $(call layout,flow/common/handoff_sdc.tcl) 2>&1 | tee $(HANDOFF)/logs/$(TILE)-1.3.$$mode.sdc.log; \
 	  FLOW_RELEASE=1p2 BUILD=$(TOP_1P3_BUILD) TILE_BUILD=$(TILE_1P2_BUILD) HANDOFF_LEVEL=$(TOP) HANDOFF_MODE=$$mode \
 	    HANDOFF_DIR=$(HANDOFF_1P3_STAGE)/$(TOP) HANDOFF_WORK=$(HANDOFF_WORK)/sdc_1.3 \
 	    $(call layout,flow/common/handoff_sdc.tcl) 2>&1 | tee $(HANDOFF)/logs/$(TOP)-1.3.$$mode.sdc.log; \

@@ -50,7 +50,8 @@
       "+test=edges",
       "+test=saturation",
       "+test=ring",
-      "+test=resets"
+      "+test=resets",
+      "+test=first_load"
     ],
     "instance": "dut.u_tile_3"
   },

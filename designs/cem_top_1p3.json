@@ -60,7 +60,8 @@
       "+test=edges",
       "+test=saturation",
       "+test=ring",
-      "+test=resets"
+      "+test=resets",
+      "+test=first_load"
     ]
   },
   "spec": "build/eco2/src/doc/spec.rst",
