@@ -212,3 +212,50 @@ the first ECO layout.
      - medium
      - The run counts results of exactly -128 and below -128 at each shift from 0 to 4, exact halves among them, and fails if any count is zero.
      - r15 (bench, +test=saturation)
+
+Release 1.3
+-----------
+
+The plan of release 1.3 (a lane maps symbols until its first profile load, as a metal-only change
+on release 1.2's top built from spare cells) was read against the specification's table of where a
+change takes effect, the bench's existing runs and the project's checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - F1
+     - If the loaded flag drove ``ctl_bypass`` directly, the mode would change at E2, where the flag is set, and so first apply to the word captured at E2-1. That word would leave bypass under the reset profile, whose coefficients are all 0, and give one valid word of zero codes.
+     - high
+     - The mode changes one edge after the loaded flag, from a register per lane (a spare flop in the layout), so the first filtered word is the one captured at E2, the first of the new profile.
+     - r19 (bench, +test=first_load and assertion ``no_flat_word``, seen failing on a variant that takes the flag directly)
+   * - F2
+     - After a core reset the reset run's trial lanes (5 and 6) are not loaded, so a bypass write there changes no code in release 1.3, and the change check credits a change whose old and new codes agree over the whole window. By a reading of the bench, 21 of the 30 trials, the trials that expect no effect and trial 28's check of STATUS against the outputs would pass whatever the core did.
+     - high
+     - The run loads profile 12 into both trial lanes after every core reset and reads LANE_CTRL back, and a change whose old and new codes agree over its whole window fails as not observable.
+     - r19 (bench, +test=resets)
+   * - F3
+     - Every run that filters a lane with zero taps did so on a lane not loaded since the reset (lanes 1 and 5 of the swap run, lanes 4 and 5 of the ring run), so in release 1.3 those lanes map, and the case of a swap that turns every tap on in a filtering lane would no longer run.
+     - medium
+     - Those lanes are loaded with a profile of zero taps first, and the run checks that the profile read back has no nonzero tap.
+     - r19 (bench, +test=swaps and +test=ring)
+   * - F4
+     - The project's checks set cells apart by the ``spare_`` prefix. After the change keeps its spare cells' names, the scan check would find eight flops more on the top's chains than in its count, and the hold-cell count and flat timing would drop the used cells.
+     - high
+     - The checks read each level's spare list, in which every cell is marked used or free: a used spare is a cell of the function, and only a free one is set apart. A missing, unparsed or unmatched list fails the check.
+     - r19 (``make checks-1p3``, and the self-tests of the scan, hold-cell and flat-timing checks with bad lists)
+   * - F5
+     - An assertion that no word has zero codes would fire on sound words: invalid words, and valid words of a lane that filters to zero (zero taps, or symbols that cancel), carry zero codes by design.
+     - medium
+     - The assertion judges only a valid word (``dac_valid`` high) that follows a valid mapped word of the same lane, and passes it where the reference model also gives zero codes.
+     - r19 (bench, every run; seen failing on release 1.2's RTL)
+   * - F6
+     - A reset term on the delayed flag would not match a bare spare flop in the equivalence proof, and its stuck-at mutant could change no output, since the bypass bit resets to 1 and holds the lane in bypass until the flag has followed the loaded flag.
+     - low
+     - The delayed flag has no reset, and the RTL says why. The four-state check shows every control output known after the resets.
+     - r19 (equiv, ``check-reset-x`` on release 1.3)
