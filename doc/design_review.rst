@@ -237,7 +237,7 @@ change takes effect, the bench's existing runs and the project's checks.
    * - F2
      - After a core reset the reset run's trial lanes (5 and 6) are not loaded, so a bypass write there changes no code in release 1.3, and the change check credits a change whose old and new codes agree over the whole window. By a reading of the bench, 21 of the 30 trials, the trials that expect no effect and trial 28's check of STATUS against the outputs would pass whatever the core did.
      - high
-     - The run loads profile 12 into both trial lanes after every core reset and reads LANE_CTRL back, and a change whose old and new codes agree over its whole window fails as not observable.
+     - The run loads profile 12 into both trial lanes after every core reset, before the next trial, and reads their LANE_CTRL back after the last trial. A change whose old and new codes agree over its whole window fails as not observable. A write that trials 25 to 27 must not run would show only at the next reload, not in the trial itself.
      - r19 (bench, +test=resets)
    * - F3
      - Every run that filters a lane with zero taps did so on a lane not loaded since the reset (lanes 1 and 5 of the swap run, lanes 4 and 5 of the ring run), so in release 1.3 those lanes map, and the case of a swap that turns every tap on in a filtering lane would no longer run.
