@@ -27,6 +27,9 @@ part() {
   [[ $result == pass ]]
 }
 
+# Return whether a part has passed.
+passed() { grep -qP "^$1\tpass\t" "$times"; }
+
 # Sign off one release: its tile, then its top, which reads the tile's report, then its own checks.
 release() {
   local number=$1
@@ -37,54 +40,50 @@ release() {
 # Copy and patch the sources of releases 1.1 and 1.3 once, ahead of the builds that read them.
 part sources make eco1-source eco2-source || exit 1
 
-# Build releases 1.0 and 1.1 side by side with 1.2 and 1.3, and sign release 1.0 off once it is built.
-(
-  part build-1.0 make build-1.0 || exit 1
-  release 1.0 &
-  chain_1p0=$!
-  part build-1.1 make build-1.1
-  build=$?
-  wait "$chain_1p0"
-  signed=$?
-  exit $((build || signed))
-) &
+# Build releases 1.0 and 1.1 side by side with 1.2 and 1.3.
+(part build-1.0 make build-1.0 && part build-1.1 make build-1.1) &
 chain_early=$!
-(
-  part build-1.2 make build-1.2 && part build-1.3 make build-1.3
-) &
+(part build-1.2 make build-1.2 && part build-1.3 make build-1.3) &
 chain_late=$!
-wait "$chain_late"
-late=$?
 
-# Sign off releases 1.2 and 1.3 once built, and release 1.1 once its chain has built it. Release 1.2's sign-off reads release
-# 1.1's final layouts as its start, so it waits for that chain too.
+# Start each release's sign-off once what it reads is built. Release 1.2's frozen check starts from release 1.1's final
+# layouts.
+declare -A needs=([1.0]="build-1.0" [1.1]="build-1.1" [1.2]="build-1.2 build-1.1" [1.3]="build-1.3")
+declare -A signing=()
+pids=()
+while true; do
+  building=0
+  kill -0 "$chain_early" 2> /dev/null && building=1
+  kill -0 "$chain_late" 2> /dev/null && building=1
+  for number in 1.0 1.1 1.2 1.3; do
+    [[ -n ${signing[$number]:-} ]] && continue
+    ready=1
+    for step in ${needs[$number]}; do
+      passed "$step" || ready=0
+    done
+    if ((ready)); then
+      release "$number" &
+      pids+=($!)
+      signing[$number]=1
+    fi
+  done
+  ((building)) || break
+  sleep 20
+done
+wait "$chain_early" "$chain_late"
+for pid in "${pids[@]}"; do
+  wait "$pid"
+done
+
+# Every release must have been built and signed off, and every part must have passed.
 status=0
-if ((late == 0)); then
-  release 1.3 &
-  chain_1p3=$!
-fi
-wait "$chain_early"
-early=$?
-if ((early == 0)); then
-  release 1.1 &
-  chain_1p1=$!
-fi
-if ((late == 0 && early == 0)); then
-  release 1.2 || status=1
-fi
-if ((late == 0)); then
-  wait "$chain_1p3" || status=1
-fi
-if ((early == 0)); then
-  wait "$chain_1p1" || status=1
-fi
-((early == 0 && late == 0)) || status=1
+for number in 1.0 1.1 1.2 1.3; do
+  for step in build signoff-runs checks; do
+    passed "$step-$number" || { echo "signoff-all: $step-$number did not pass"; status=1; }
+  done
+done
 
 echo "signoff-all: parts and times ($(((SECONDS - started + 30) / 60)) min in all)"
 column -t -s $'\t' "$times"
-if grep -qP '\tfail\t' "$times"; then
-  echo "signoff-all: FAIL, see the failed parts above"
-  exit 1
-fi
-((status == 0)) || { echo "signoff-all: FAIL"; exit 1; }
+((status == 0)) || { echo "signoff-all: FAIL, see the parts above"; exit 1; }
 echo "signoff-all: every part passed"
