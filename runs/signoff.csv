@@ -31,6 +31,22 @@ cem_tile_1p2,setup_slack_ns,0.019906
 cem_tile_1p2,synth_cells,27938
 cem_tile_1p2,timed_endpoints,17680
 cem_tile_1p2,wire_length_um,247798
+cem_tile_1p3,bench_lane_gbaud,26.5675
+cem_tile_1p3,bench_latency_cycles,7
+cem_tile_1p3,bench_load_end_ns,7156
+cem_tile_1p3,bench_load_start_ns,6214
+cem_tile_1p3,cell_area_um2,4950.78
+cem_tile_1p3,core_area_um2,7820.48
+cem_tile_1p3,die_area_um2,8024.13
+cem_tile_1p3,excepted_endpoints,8
+cem_tile_1p3,exceptions,4
+cem_tile_1p3,hold_slack_ns,0.005173
+cem_tile_1p3,period_ns,0.941
+cem_tile_1p3,power_mw,23.2907
+cem_tile_1p3,setup_slack_ns,0.019906
+cem_tile_1p3,synth_cells,27938
+cem_tile_1p3,timed_endpoints,17680
+cem_tile_1p3,wire_length_um,247798
 cem_tile_eco1,bench_lane_gbaud,26.5675
 cem_tile_eco1,bench_latency_cycles,7
 cem_tile_eco1,bench_load_end_ns,7156
@@ -81,6 +97,23 @@ cem_top_1p2,setup_slack_ns,0.07757
 cem_top_1p2,synth_cells,7842
 cem_top_1p2,timed_endpoints,24184
 cem_top_1p2,wire_length_um,525451
+cem_top_1p3,bench_lane_gbaud,26.5675
+cem_top_1p3,bench_latency_cycles,7
+cem_top_1p3,bench_load_end_ns,7156
+cem_top_1p3,bench_load_start_ns,6214
+cem_top_1p3,cell_area_um2,2168.32
+cem_top_1p3,core_area_um2,89259.8
+cem_top_1p3,die_area_um2,89259.8
+cem_top_1p3,excepted_endpoints,2180
+cem_top_1p3,exceptions,16
+cem_top_1p3,hold_slack_ns,0.000842
+cem_top_1p3,max_delays_ns,0.941
+cem_top_1p3,period_ns,0.941
+cem_top_1p3,power_mw,275.336
+cem_top_1p3,setup_slack_ns,0.078436
+cem_top_1p3,synth_cells,7865
+cem_top_1p3,timed_endpoints,24216
+cem_top_1p3,wire_length_um,526955
 cem_top_eco1,bench_lane_gbaud,26.5675
 cem_top_eco1,bench_latency_cycles,7
 cem_top_eco1,bench_load_end_ns,7156
