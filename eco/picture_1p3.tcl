@@ -20,7 +20,7 @@ close $stream
 if {![llength $used]} { error "change picture: no used spare cell in $::env(IMAGE_SPARES)" }
 puts "change picture: [llength $used] used spare cells"
 
-# Show the cells and the new nets without the grid, the used spares and new nets highlighted.
+# Show the west strip's cells and the new nets without the grid, the used spares and new nets highlighted.
 set png $::env(IMAGE_PNG)
 file delete $png
 set commands {
@@ -33,5 +33,6 @@ foreach name $used {
   append commands "select -type Inst -name [list $name] -highlight 0\n"
 }
 append commands "select -type Net -name eco2_* -highlight 1\n"
-append commands "save_image -area {0 0 60 514.62} -width 700 [list $png]\nexit\n"
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 700}]
+append commands "save_image -area {0 0 60 514.62} -width $width [list $png]\nexit\n"
 gui::show $commands false
