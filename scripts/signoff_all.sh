@@ -46,8 +46,9 @@ chain_early=$!
 (part build-1.2 make build-1.2 && part build-1.3 make build-1.3) &
 chain_late=$!
 
-# Start each release's sign-off once what it reads is built. Release 1.2's frozen check starts from release 1.1's final
-# layouts.
+# Start each release's sign-off once what it reads is built, three releases at a time. Release 1.2's frozen check starts
+# from release 1.1's final layouts. Four top-level runs at once, with a fifth beside them, took 47 GB and one was killed for
+# memory.
 declare -A needs=([1.0]="build-1.0" [1.1]="build-1.1" [1.2]="build-1.2 build-1.1" [1.3]="build-1.3")
 declare -A signing=()
 pids=()
@@ -55,19 +56,28 @@ while true; do
   building=0
   kill -0 "$chain_early" 2> /dev/null && building=1
   kill -0 "$chain_late" 2> /dev/null && building=1
+  running=0
+  for pid in "${pids[@]}"; do
+    kill -0 "$pid" 2> /dev/null && running=$((running + 1))
+  done
+  waiting=0
   for number in 1.0 1.1 1.2 1.3; do
     [[ -n ${signing[$number]:-} ]] && continue
     ready=1
     for step in ${needs[$number]}; do
       passed "$step" || ready=0
     done
-    if ((ready)); then
-      release "$number" &
-      pids+=($!)
-      signing[$number]=1
+    ((ready)) || continue
+    if ((running >= 3)); then
+      waiting=1
+      continue
     fi
+    release "$number" &
+    pids+=($!)
+    signing[$number]=1
+    running=$((running + 1))
   done
-  ((building)) || break
+  ((building || waiting)) || break
   sleep 20
 done
 wait "$chain_early" "$chain_late"
