@@ -1032,6 +1032,105 @@ apart from the function's cells, and ``synth_cells`` in sign-off is the function
 The tables elsewhere in this guide describe release 1.0, and hold for release 1.2 except for the
 figures above. The records of release 1.2 are runs r17 and r18.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with one change of function, made in metal on release 1.2's routed top
+from its spare cells. The pins, pin order, outline, memory places, port budgets, clock entry and
+supply pins are release 1.2's, and so is every cell's place: nothing changes at the block's edge.
+The tile is release 1.2's tile, unchanged, and only the top's wiring, GDS, netlist, parasitics and
+timing views are new.
+
+A lane whose bypass bit is cleared before any profile has been loaded into it since the core reset
+now keeps mapping symbols to codes, as in bypass, until its first load takes effect. In release 1.2
+such a lane filtered with the reset profile and sent codes of 0, which a far-end receiver takes for
+a loss of signal. The first filtered word is the word captured at E2, the first word of the new
+profile, with the latency unchanged and no word lost, repeated or given zero codes. From then on the
+bypass bit alone selects the mode, as before. Software sees the same registers: ``LANE_CTRL[0]``
+reads back the bit as written, and ``LANE_CTRL[13]`` shows the loaded flag. If your software
+cleared the bypass bit before the first SWAP and relied on the lane's zero codes, note that the lane
+now maps symbols until that SWAP.
+
+The top drives each tile's ``ctl_bypass`` with the bypass bit ORed with the complement of the lane's
+loaded flag, registered one core edge later, so the mode changes at E2+1 (specification, section
+Where a change takes effect). The register has no reset, because the bypass bit resets to 1 and
+holds the lane in bypass while the register follows the flag.
+
+Release 1.3's sign-off configurations are ``cem_tile_1p3``, which signs off release 1.2's tile
+unchanged with every item of sign-off's frozen check kept, and ``cem_top_1p3``, whose frozen check
+keeps release 1.2's ports, pins, pin order, outline, placement and base layers and whose goals allow
+no cell added, moved or removed. Their power goals are release 1.2's figures plus 0.5 %: 23.41 mW for
+a tile and 276.7 mW for the top. Release 1.2's own goal of 22.50 mW for a tile stays open under
+release 1.2 and is not carried into release 1.3. In a clean ``make signoff`` both give SIGNOFF PASS (run r19).
+
+``make handoff`` writes release 1.3's views in ``build/handoff/cem_top-1.3/`` and
+``build/handoff/cem_tile-1.3/``, named as release 1.2's are (libraries ``cem_top_1_3_slow`` and so
+on). The tile's views are release 1.2's under the new name. The top's spare list
+(``cem_top-1.3_spare_cells.txt``) has a sixth column that marks each cell ``used`` or ``free``.
+
+.. list-table:: Release 1.3's spare cells at the top, from the change of r19
+   :header-rows: 1
+
+   * - Cell
+     - Used by the change
+     - Free
+   * - ``SDFHx1`` (scan flop)
+     - 8, one a lane, on scan chain 32
+     - 19
+   * - ``AO31x2``
+     - 8
+     - 97
+   * - ``INVx1``
+     - 8
+     - 97
+   * - ``BUFx2``
+     - 16
+     - 89
+   * - other gates and tie cells
+     - 0
+     - 735
+   * - all
+     - 40
+     - 1,037
+
+The eight flops lie on the top's scan chain 32, which is eight flops longer (2,744) and keeps its
+ends and its even number of inversions; take the new order from the top's chain report
+(``build/cem_top_1p3/scan_chains.txt``). Every tile keeps its 1,128 spare cells.
+
+.. list-table:: Release 1.3 against release 1.2, from the sign-off runs and project checks of r18 and r19
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Setup slack, SS, ``func`` (tile, top)
+     - +19.9 ps, +77.6 ps
+     - +19.9 ps, +78.4 ps
+   * - Hold slack, worst corner (tile, top)
+     - +5.2 ps, +0.8 ps
+     - +5.2 ps, +0.8 ps
+   * - Flat timing across the hierarchy, worst hold
+     - 0.0 ps
+     - +0.1 ps
+   * - Power at full load, sign-off (tile lane 3; top with memories at their estimate)
+     - 23.29 mW, 275.33 mW
+     - 23.29 mW, 275.34 mW
+   * - Standard-cell power, full load, idle, partial load (``check-power``)
+     - 190.89, 23.39, 65.01 mW
+     - 190.89, 23.39, 65.01 mW
+   * - Static drop, tile and top
+     - 0.45 %, 1.60 %
+     - 0.45 %, 1.60 %
+   * - Flops on the top's own chains (32, 33)
+     - 2,736, 277
+     - 2,744, 277
+   * - Spare cells free at the top
+     - 1,077
+     - 1,037
+
+The tables elsewhere in this guide describe release 1.0, and hold for release 1.3 except for the
+figures above and in section Release 1.2. The record of release 1.3 is run r19.
+
 Refreshing the figures
 ----------------------
 

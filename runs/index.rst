@@ -219,3 +219,14 @@ row, with the report lines behind it, is in the file named in the last column.
      - 4,950.8 (tile), 2,168.3 (top's own cells)
      - 030c8a2 (tile), afa3826 (top)
      - r18_release_1_2.rst
+   * - r19
+     - top
+     - release 1.3: metal-only ECO on release 1.2's routed top from 40 spare cells; tile PASS, top passes every check
+     - top +78.4 (tile +19.9, unchanged)
+     - 0
+     - top +0.8, tile +5.2
+     - 0
+     - 0
+     - 2,168.3 (top's own cells, unchanged)
+     - d472a3c (ECO), 9e9ec99 (sign-off)
+     - r19_release_1_3.rst

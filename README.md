@@ -10,7 +10,7 @@ profile SRAMs, the profile loader and the configuration ring.
 
 <img src="runs/cem_top_routed.png" alt="Routed top level: memory column and top logic in the west strip, eight tiles stacked north to south" height="420">
 
-Three releases stand side by side. Release 1.0 saturates a filtered code to -128 to 127, and release
+Four releases stand side by side. Release 1.0 saturates a filtered code to -128 to 127, and release
 1.1 saturates it to -127 to 127, as an ECO of 75 cells in the routed tile, with the top kept as it
 was. Release 1.2 is release 1.1's function placed and routed again from synthesis at both levels,
 a drop-in replacement with the same pins and outline, with 118 hold cells in the tile instead of
@@ -19,36 +19,40 @@ changes. Releases 1.0 and 1.1 are signed off (SIGNOFF PASS on `cem_tile` and `ce
 `cem_tile_eco1` and `cem_top_eco1` in r15). Release 1.2 is not signed off: sign-off gives SIGNOFF
 OPEN on `cem_tile_1p2` and on `cem_top_1p2`, which stay open on the power goals of the release alone
 (23.29 mW against 22.50 for the tile, 275.33 mW against 270.2 for the top; r18; the top's `levels`
-item reads the tile's OPEN verdict).
+item reads the tile's OPEN verdict). Release 1.3 keeps a lane mapping symbols until its first profile
+load, where release 1.2 sent codes of 0, as a metal-only ECO that puts 40 of the top's spare cells to
+use and leaves the tile as it is. `cem_tile_1p3` and `cem_top_1p3` give SIGNOFF PASS in a clean
+`make signoff` of 9e9ec99 (r19).
 Release 1.0's figures come from the runs of r12 and r13 (commits 53de537 for the tile and 672ea20
 for the top, whose flow inputs are the same), release 1.1's from r15 (commit f02524d) and release
 1.2's from r18 (commits 030c8a2 for the tile and afa3826 for the top, whose flow inputs for the
-tile are the same).
+tile are the same), and release 1.3's from r19 (commit 9e9ec99).
 
 ## Targets and results
 
-| Target | Specification | Release 1.0 | Run, commit | Release 1.1 (r15, f02524d) | Release 1.2 (r18) |
-|---|---|---|---|---|---|
-| Lane rate | at least 26.5625 GBd | 26.567 GBd (`bench_lane_gbaud`) | r13, 672ea20 | 26.567 GBd | 26.567 GBd |
-| Latency, input register to output register | at most 9 cycles, equal on all lanes | 7 on every lane | r13 (bench, check-latency), 672ea20 | 7 on every lane | 7 on every lane |
-| Setup, slow corner with 5% OCV | no negative slack | tile +21.0 ps, top +138.5 ps | r13, 53de537 and 672ea20 | tile +21.0 ps, top +138.5 ps | tile +19.9 ps, top +77.6 ps |
-| Hold, slow and fast corners | no negative slack | tile +12.6 ps, top +10.1 ps; flat +10.1 ps | r13, 53de537 and 672ea20 | tile +12.6 ps, top +10.1 ps; flat +10.1 ps | tile +5.2 ps, top +0.8 ps; flat 0.0 ps |
-| Tile size | about 27,000 cells | 27,565 cells at MAIN_TAPS = 10 | r13, 53de537 | 27,938 cells in the resynthesis (the reference of the proof); 75 cells added to the layout | 27,938 cells in synthesis; 1,128 spare cells besides in the layout |
-| Top's own logic | about 12,000 cells | 7,833 cells in synthesis | r13, 672ea20 | unchanged | 7,833 cells in synthesis; 1,077 spare cells besides |
-| Tile outline | at most 8,100 um2 | 8,024.1 um2 (125.928 x 63.720 um) | r13, 53de537 | unchanged, 8,024.1 um2 | release 1.1's, 8,024.1 um2 |
-| Top outline | at most 89,300 um2 | 89,259.8 um2 (173.448 x 514.620 um) | r13, 672ea20 | unchanged, 89,259.8 um2 | release 1.1's, 89,259.8 um2 |
-| Tile starting utilization | 58% | 58.0% at the floorplan, 63.3% routed | r13, 53de537 | 63.5% routed | 58.2% at the floorplan, 63.7% routed |
-| Top strip utilization, macros counted | 52% | 44.1% routed; the nets past the profile memories set the strip | r11, r13, 672ea20 | 44.1%, unchanged | 44.3% routed |
-| Channels between tiles | at most 10 um | 0.54 um | r11, r13, 672ea20 | unchanged, 0.54 um | unchanged, 0.54 um |
-| Static IR drop at full load | 1.0% tile, 2.0% top | tile 0.52%, top 1.60% with the tiles' current | r13, 53de537 and 672ea20 | tile 0.52%, top 1.60% | tile 0.45%, top 1.60% with the tiles' current |
-| Idle power | within 15% of full load | 12.1% (23.52 of 193.62 mW) | r12, 672ea20 | 12.2% (23.62 of 194.03 mW) | 12.3% (23.39 of 190.89 mW) |
-| Partial-load power | within 35% of full load | 34.0% (65.85 of 193.62 mW) | r12, 672ea20 | 34.0% (65.95 of 194.03 mW) | 34.1% (65.01 of 190.89 mW) |
-| Flops behind clock gates | at least 90% | 97.89% over both levels | r13 (check-gating), 672ea20 | 97.89% | 97.24% (36,632 of 37,672 flops; spare flops ungated) |
-| SLVT share of cells | at most 32% | 0% of 277,112 cells | r13 (check-vt), 672ea20 | 0% of 277,712 cells | 0% of 269,714 cells |
-| Full sign-off at both levels | SIGNOFF PASS | tile PASS, top PASS | r13, 53de537 and 672ea20 | tile PASS, top PASS | tile OPEN and top OPEN, each on its power goal alone (the top's `levels` item follows the tile's verdict) |
-| ECO size (release 1.1's goals) | at most 250 cells added to the tile, none moved; none added at the top | | | 75 added, 0 moved, 0 removed, 277 nets rerouted; top 0 added | |
-| Power at full load (release 1.2's goals) | tile at most 22.50 mW, top at most 270.2 mW | tile 23.62 mW, top 278.10 mW (r13) | | tile 23.68 mW, top 278.59 mW | tile 23.29 mW, top 275.33 mW, both open in `tb/pending` |
-| Hold cells (release 1.2's goals) | at most 500 in each level | | | tile 2,501, top 1,802 | tile 118, top 265 (`check-hold-cells`) |
+| Target | Specification | Release 1.0 | Run, commit | Release 1.1 (r15, f02524d) | Release 1.2 (r18) | Release 1.3 (r19, 9e9ec99) |
+|---|---|---|---|---|---|---|
+| Lane rate | at least 26.5625 GBd | 26.567 GBd (`bench_lane_gbaud`) | r13, 672ea20 | 26.567 GBd | 26.567 GBd | 26.567 GBd |
+| Latency, input register to output register | at most 9 cycles, equal on all lanes | 7 on every lane | r13 (bench, check-latency), 672ea20 | 7 on every lane | 7 on every lane | 7 on every lane |
+| Setup, slow corner with 5% OCV | no negative slack | tile +21.0 ps, top +138.5 ps | r13, 53de537 and 672ea20 | tile +21.0 ps, top +138.5 ps | tile +19.9 ps, top +77.6 ps | tile +19.9 ps, top +78.4 ps |
+| Hold, slow and fast corners | no negative slack | tile +12.6 ps, top +10.1 ps; flat +10.1 ps | r13, 53de537 and 672ea20 | tile +12.6 ps, top +10.1 ps; flat +10.1 ps | tile +5.2 ps, top +0.8 ps; flat 0.0 ps | tile +5.2 ps, top +0.8 ps; flat +0.1 ps |
+| Tile size | about 27,000 cells | 27,565 cells at MAIN_TAPS = 10 | r13, 53de537 | 27,938 cells in the resynthesis (the reference of the proof); 75 cells added to the layout | 27,938 cells in synthesis; 1,128 spare cells besides in the layout | release 1.2's tile, unchanged |
+| Top's own logic | about 12,000 cells | 7,833 cells in synthesis | r13, 672ea20 | unchanged | 7,833 cells in synthesis; 1,077 spare cells besides | 7,865 cells in the patched RTL's synthesis; 40 of the 1,077 spare cells put to use in metal |
+| Tile outline | at most 8,100 um2 | 8,024.1 um2 (125.928 x 63.720 um) | r13, 53de537 | unchanged, 8,024.1 um2 | release 1.1's, 8,024.1 um2 | unchanged |
+| Top outline | at most 89,300 um2 | 89,259.8 um2 (173.448 x 514.620 um) | r13, 672ea20 | unchanged, 89,259.8 um2 | release 1.1's, 89,259.8 um2 | unchanged |
+| Tile starting utilization | 58% | 58.0% at the floorplan, 63.3% routed | r13, 53de537 | 63.5% routed | 58.2% at the floorplan, 63.7% routed | unchanged |
+| Top strip utilization, macros counted | 52% | 44.1% routed; the nets past the profile memories set the strip | r11, r13, 672ea20 | 44.1%, unchanged | 44.3% routed | 44.3%, unchanged |
+| Channels between tiles | at most 10 um | 0.54 um | r11, r13, 672ea20 | unchanged, 0.54 um | unchanged, 0.54 um | unchanged |
+| Static IR drop at full load | 1.0% tile, 2.0% top | tile 0.52%, top 1.60% with the tiles' current | r13, 53de537 and 672ea20 | tile 0.52%, top 1.60% | tile 0.45%, top 1.60% with the tiles' current | tile 0.45%, top 1.60% |
+| Idle power | within 15% of full load | 12.1% (23.52 of 193.62 mW) | r12, 672ea20 | 12.2% (23.62 of 194.03 mW) | 12.3% (23.39 of 190.89 mW) | 12.3% (23.39 of 190.89 mW) |
+| Partial-load power | within 35% of full load | 34.0% (65.85 of 193.62 mW) | r12, 672ea20 | 34.0% (65.95 of 194.03 mW) | 34.1% (65.01 of 190.89 mW) | 34.1% (65.01 of 190.89 mW) |
+| Flops behind clock gates | at least 90% | 97.89% over both levels | r13 (check-gating), 672ea20 | 97.89% | 97.24% (36,632 of 37,672 flops; spare flops ungated) | 97.24% (the eight used spare flops are ungated) |
+| SLVT share of cells | at most 32% | 0% of 277,112 cells | r13 (check-vt), 672ea20 | 0% of 277,712 cells | 0% of 269,714 cells | 0% |
+| Full sign-off at both levels | SIGNOFF PASS | tile PASS, top PASS | r13, 53de537 and 672ea20 | tile PASS, top PASS | tile OPEN and top OPEN, each on its power goal alone (the top's `levels` item follows the tile's verdict) | tile PASS, top PASS in the clean `make signoff` of 9e9ec99; `--release` PASS on the tile, not finished on the top |
+| ECO size (release 1.1's goals) | at most 250 cells added to the tile, none moved; none added at the top | | | 75 added, 0 moved, 0 removed, 277 nets rerouted; top 0 added | | |
+| Power at full load (release 1.2's goals) | tile at most 22.50 mW, top at most 270.2 mW | tile 23.62 mW, top 278.10 mW (r13) | | tile 23.68 mW, top 278.59 mW | tile 23.29 mW, top 275.33 mW, both open in `tb/pending` |  tile 23.29 mW, top 275.34 mW; release 1.2's goals are not carried into release 1.3 |
+| Hold cells (release 1.2's goals) | at most 500 in each level | | | tile 2,501, top 1,802 | tile 118, top 265 (`check-hold-cells`) | tile 118, top 265 |
+| Metal-only ECO (release 1.3's goals) | no cell added, moved or removed at the top; tile at most 23.41 mW, top at most 276.7 mW | | | | | 0 added, 0 moved, 0 removed, 147 nets rerouted; tile 23.29 mW, top 275.34 mW |
 
 The runs are recorded in [runs/index.rst](runs/index.rst), with excerpts of the sign-off reports
 and the worst paths of each mode and corner. Figures that rest on the memories' typical-only views
@@ -82,6 +86,12 @@ Open, none of them a miss of a target:
   the saturation run writes six whole profiles over the 100 MHz ring (r15).
 - Release 1.1's fold is defined by the RTL for states in which a lane both filters and maps. No
   run reaches them, since operation never does, and only the equivalence proofs cover them (r15).
+- Release 1.3's bench runs take about 95 s together under load (68 s for release 1.2's), over the
+  40 s that sign-off advises, since +test=first_load and the reloads of the reset run add to them (r19).
+- In release 1.3's reset run a write that trials 25 to 27 must not run shows only at the next
+  reload of the trial lanes, and LANE_CTRL of those lanes is read back after the last trial alone;
+  the switch is checked to the word only in +test=first_load, and the other runs would accept a
+  switch one word late (r19).
 
 ## Release 1.0
 
@@ -159,6 +169,39 @@ For the integrator, release 1.2 drops in for release 1.1. Its views are new and 
 every name (`build/handoff/cem_top-1.2/`), and the order of the flops inside each scan chain is new;
 the integration guide's section Release 1.2 gives the figures.
 
+## Release 1.3
+
+Release 1.3's layout comes from commit d472a3c's ECO stage and its sign-off figures from 9e9ec99.
+A lane whose bypass bit is cleared before any profile has been loaded since the core reset now keeps
+mapping symbols to codes until its first load takes effect, and from then on the bypass bit alone
+selects the mode. In release 1.2 such a lane filtered with the reset profile and sent codes of 0,
+which a far-end receiver takes for a loss of signal. The top drives each tile's `ctl_bypass` with
+the bypass bit ORed with the complement of the lane's loaded flag registered one edge later, so the
+first filtered word is the first word of the new profile. The record is r19.
+
+- The change is the second patch, `eco/cem_eco2.patch` (RTL, model, bench, specification and
+  interface), applied after release 1.1's to a copy in `build/eco2/src`. The bench gains
+  `+test=first_load` and the assertion `no_flat_word`, seen failing on release 1.2's RTL and on a
+  variant that takes the flag directly; the reset, swap and ring runs are mended so that the new rule
+  does not blind them (review table, section Release 1.3).
+- `eco/top_1p3.tcl` builds it on release 1.2's routed top from spare cells found by query: 8 flops,
+  8 AO31, 8 inverters and 16 buffers (15 repeat the flag, 1 delays a scan path for hold). The flops
+  join scan chain 32. No cell is added, moved, removed or resized; 108 nets were routed by the stage
+  and sign-off counts 147 rerouted. The top's spare list now marks each cell used or free, and 1,037
+  remain free. The tile is release 1.2's.
+- `cem_tile_1p3`: SIGNOFF PASS, 23.29 mW against 23.41 (r19). Release 1.2's goal of 22.50 mW stays
+  open under release 1.2 and is not carried into release 1.3.
+- `cem_top_1p3`: every check passes, 275.34 mW against 276.7, setup +78.4 ps at SS, hold +0.8 ps at
+  FF as in release 1.2 (r19, in three runs on the same layout). SIGNOFF PASS (31 checks) in the clean `make signoff` of 9e9ec99. `signoff run --release` gave SIGNOFF PASS on `cem_tile_1p3`; on `cem_top_1p3` its first run was killed for memory and the second had not finished at landing.
+- The project's own checks pass on release 1.3 (`make checks-1p3`), with the scan, hold-cell and
+  flat-timing checks reading each level's spare list, in which a used spare is a cell of the function.
+- Mutants survive within the bars, release 1.2's own: top 11, 13, 92, 95; tile 8, 108, 116 in the
+  tile's run (8, 92, 108 in a second draw). No mutant of the patch's own lines was drawn.
+
+For the integrator, nothing changes at the block's edge; the top's GDS, netlist, SPEF and timing
+views are new, `make handoff` writes them as `build/handoff/cem_top-1.3/`, and the integration
+guide's section Release 1.3 says what software sees.
+
 ## Using the repository
 
 You need the machine's `signoff` command (the project's sign-off), the ASAP7 platform under
@@ -168,10 +211,11 @@ which also says which tool runs each step.
 
 | Command | What it does |
 |---|---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants at both levels; release 1.2's tile through global placement with its equivalence proof and its placed top, with the early sign-off of both levels and the floorplan check and its self-test; release 1.1's patch test, and lock, design and bench of release 1.2 at both levels on the patched copy. Release 1.0's and 1.1's placements are left to `make signoff`, to keep the run near 20 minutes (30 minutes on a clean clone of 7b17903, beside a sign-off run) |
-| `make signoff` | rebuilds every release to GDS, writes the hand-off views of all three, and runs `signoff run` on `cem_tile`, `cem_top`, `cem_tile_eco1`, `cem_top_eco1`, `cem_tile_1p2` and `cem_top_1p2`, one at a time, with the project's own checks on each release and the test of release 1.1's patch (`make signoff-1.0`, `signoff-1.1`, `signoff-1.2` each alone). In r16 the clean run of releases 1.0 and 1.1 took 163 minutes. In r18 a clean clone of 1a0fbd2 took 31 minutes to build every release up to release 1.2's hand-off, 124 minutes for `make signoff-1.2`'s two sign-off runs (at `-j 4`, partly beside other runs) and 9 for `make checks-1p2` (`runs/r18_clean_signoff_1_2.txt`); a whole `make signoff` of all three releases was not run in one piece after release 1.2 landed. |
+| `make ci` | the test command: release 1.3's lock, design, bench, coverage and mutants at the top (eight cores) and lock, design and bench of its tile on the second patched copy; both patches' tests; release 1.2's tile through global placement with its equivalence proof and its placed top, with the early sign-off of both levels and the floorplan check and its self-test. It leaves to `make signoff` release 1.0's and 1.1's function checks, the tile's coverage and mutants, every placement but release 1.2's, every routed layout and release 1.3's ECO. On a clean clone of 9e9ec99, beside four sign-off runs (a load of about 25 on 15 cores), it passed in 32.5 minutes: the patch tests, the tile's checks and the flow took 8.6 minutes, and the top's coverage and mutants, then on eight cores, set the length (r19). Since f30fcac they take twelve cores; that was not timed on a quiet machine, so the aim of 20 minutes is not shown met |
+| `make signoff` | rebuilds every release to GDS with its hand-off views and runs `signoff run` on all eight configurations (`cem_tile`, `cem_top`, `cem_tile_eco1`, `cem_top_eco1`, `cem_tile_1p2`, `cem_top_1p2`, `cem_tile_1p3`, `cem_top_1p3`), each release's own checks and the tests of both patches (`scripts/signoff_all.sh`). Releases 1.0 and 1.1 are built beside 1.2 and 1.3, and each release is signed off, four cores a run, as soon as it and what it reads are built; `build/signoff_all/times.tsv` gives each part's time. `make signoff-1.3` does the newest release alone, and `signoff-1.0`, `signoff-1.1`, `signoff-1.2` the others. In the clean run of 9e9ec99 (r19, `runs/r19_clean_signoff.txt`) the builds took 25 minutes, and with all four releases signed off at once, release 1.0's runs took 167 minutes and release 1.2's 174; the kernel killed `cem_top_eco1`'s run for memory, so release 1.1's top was not signed off again there, and the checks of releases 1.2 and 1.3 had not finished at landing. Since 4ad8746 at most three releases run at once, which has not been timed |
 | `make tile-1p2-STAGE`, `make top-1p2-STAGE`, `make checks-1p2`, `make spare-images`, `make hold-diagnosis` | any stage of release 1.2, its checks (hold cells and memory places among them), pictures of its spare cells, and the hold cells of a routed level traced to their register pairs |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode with every port delay as a number, and each workload's power and activity, for both levels of every release in `build/handoff/`, with release 1.2's lists of spare cells |
+| `make top-1p3`, `make tile-1p3`, `make top-1p3-image`, `make checks-1p3`, `make handoff-1p3`, `make eco2-source`, `make eco2-patch-test` | release 1.3's ECO on release 1.2's top, the tile's frozen start, the pictures with the used spare cells, its checks, its views, and the second patch's copy and test |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode with every port delay as a number, and each workload's power and activity, for both levels of every release in `build/handoff/`, with release 1.2's and 1.3's lists of spare cells (release 1.3's marks each cell used or free) |
 | `make eco1-source`, `make eco1-patch-test` | release 1.1's patched copy of the sources, and the test that the patch applies exactly and changes nothing else |
 | `make tile-eco1-views`, `make top-eco1`, `make checks-eco1` | release 1.1's tile ECO with its views, its top, and the project's checks on it |
 | `make handoff-figures` | measures the integration guide's figures on the final layouts and rewrites its tables |
