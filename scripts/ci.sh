@@ -27,10 +27,11 @@ echo "ci: applying release 1.1's and release 1.3's patches"
 make eco1-source eco2-source > build/ci/sources.log 2>&1
 record sources $?
 
-# Run the newest release's function checks at the top in the background, mutants included, on twelve cores, which the
-# flow below shares for its first nine minutes.
-echo "ci: starting lock, design, bench, coverage and mutants of release 1.3's top"
-signoff run signoff/cem_top_1p3.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/ci_cem_top_1p3 \
+# Run the newest release's function checks at the top in the background on eight cores, beside the flow below. Mutants
+# take ten minutes on twelve cores after these and would set the length of CI; make signoff runs them in every top's and
+# every tile's sign-off.
+echo "ci: starting lock, design, bench and coverage of release 1.3's top"
+signoff run signoff/cem_top_1p3.toml --only lock,design,bench,coverage -j 8 --out build/signoff/ci_cem_top_1p3 \
   > build/ci/function_cem_top_1p3.log 2>&1 &
 pid_top=$!
 
