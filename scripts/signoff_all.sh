@@ -6,6 +6,20 @@ cd "$(dirname "$0")/.."
 folder=build/signoff_all
 rm -rf "$folder"
 mkdir -p "$folder"
+
+# The whole job writes about 30 GB under build/ (28 GB in the clean run of 9e9ec99), and a full disk fails every run that
+# is writing at that moment. Stop at once when there is not room for it.
+need_gb=${SIGNOFF_ALL_DISK_GB:-40}
+free_gb=$(df -P -BG "$folder" | awk 'NR == 2 { sub("G", "", $4); print $4 }')
+if ! [[ $free_gb =~ ^[0-9]+$ ]]; then
+  echo "signoff-all: FAIL, could not read the free space under $folder"
+  exit 1
+fi
+if ((free_gb < need_gb)); then
+  echo "signoff-all: FAIL, $free_gb GB free under $folder, $need_gb GB needed"
+  exit 1
+fi
+echo "signoff-all: $free_gb GB free under $folder, $need_gb GB needed"
 times=$folder/times.tsv
 printf 'part\tresult\tstart\tend\tminutes\n' > "$times"
 started=$SECONDS
