@@ -48,7 +48,7 @@ tile are the same), and release 1.3's from r19 (commit 9e9ec99).
 | Partial-load power | within 35% of full load | 34.0% (65.85 of 193.62 mW) | r12, 672ea20 | 34.0% (65.95 of 194.03 mW) | 34.1% (65.01 of 190.89 mW) | 34.1% (65.01 of 190.89 mW) |
 | Flops behind clock gates | at least 90% | 97.89% over both levels | r13 (check-gating), 672ea20 | 97.89% | 97.24% (36,632 of 37,672 flops; spare flops ungated) | 97.24% (the eight used spare flops are ungated) |
 | SLVT share of cells | at most 32% | 0% of 277,112 cells | r13 (check-vt), 672ea20 | 0% of 277,712 cells | 0% of 269,714 cells | 0% |
-| Full sign-off at both levels | SIGNOFF PASS | tile PASS, top PASS | r13, 53de537 and 672ea20 | tile PASS, top PASS | tile OPEN and top OPEN, each on its power goal alone (the top's `levels` item follows the tile's verdict) | tile PASS, top PASS in the clean `make signoff` of 9e9ec99; `--release` PASS on the tile, not finished on the top |
+| Full sign-off at both levels | SIGNOFF PASS | tile PASS, top PASS | r13, 53de537 and 672ea20 | tile PASS, top PASS | tile OPEN and top OPEN, each on its power goal alone (the top's `levels` item follows the tile's verdict) | tile PASS, top PASS in the clean `make signoff` of 9e9ec99 (r19); `--release` PASS on both (r19 tile, r20 top) |
 | ECO size (release 1.1's goals) | at most 250 cells added to the tile, none moved; none added at the top | | | 75 added, 0 moved, 0 removed, 277 nets rerouted; top 0 added | | |
 | Power at full load (release 1.2's goals) | tile at most 22.50 mW, top at most 270.2 mW | tile 23.62 mW, top 278.10 mW (r13) | | tile 23.68 mW, top 278.59 mW | tile 23.29 mW, top 275.33 mW, both open in `tb/pending` |  tile 23.29 mW, top 275.34 mW; release 1.2's goals are not carried into release 1.3 |
 | Hold cells (release 1.2's goals) | at most 500 in each level | | | tile 2,501, top 1,802 | tile 118, top 265 (`check-hold-cells`) | tile 118, top 265 |
@@ -192,7 +192,7 @@ first filtered word is the first word of the new profile. The record is r19.
 - `cem_tile_1p3`: SIGNOFF PASS, 23.29 mW against 23.41 (r19). Release 1.2's goal of 22.50 mW stays
   open under release 1.2 and is not carried into release 1.3.
 - `cem_top_1p3`: every check passes, 275.34 mW against 276.7, setup +78.4 ps at SS, hold +0.8 ps at
-  FF as in release 1.2 (r19, in three runs on the same layout). SIGNOFF PASS (31 checks) in the clean `make signoff` of 9e9ec99. `signoff run --release` gave SIGNOFF PASS on `cem_tile_1p3`; on `cem_top_1p3` its first run was killed for memory and the second had not finished at landing.
+  FF as in release 1.2 (r19, in three runs on the same layout). SIGNOFF PASS (31 checks) in the clean `make signoff` of 9e9ec99 (r19). `signoff run --release` gave SIGNOFF PASS on `cem_tile_1p3` (29 checks, r19) and on `cem_top_1p3` (31 checks, the record compared, nets_rerouted 147; r20, `runs/r20_top_release_report.txt`).
 - The project's own checks pass on release 1.3 (`make checks-1p3`), with the scan, hold-cell and
   flat-timing checks reading each level's spare list, in which a used spare is a cell of the function.
 - Mutants survive within the bars, release 1.2's own: top 11, 13, 92, 95; tile 8, 108, 116 in the
@@ -211,7 +211,7 @@ which also says which tool runs each step.
 
 | Command | What it does |
 |---|---|---|
-| `make ci` | the test command: release 1.3's lock, design, bench, coverage and mutants at the top (eight cores) and lock, design and bench of its tile on the second patched copy; both patches' tests; release 1.2's tile through global placement with its equivalence proof and its placed top, with the early sign-off of both levels and the floorplan check and its self-test. It leaves to `make signoff` release 1.0's and 1.1's function checks, the tile's coverage and mutants, every placement but release 1.2's, every routed layout and release 1.3's ECO. On a clean clone of 9e9ec99, beside four sign-off runs (a load of about 25 on 15 cores), it passed in 32.5 minutes: the patch tests, the tile's checks and the flow took 8.6 minutes, and the top's coverage and mutants, then on eight cores, set the length (r19). Since f30fcac they take twelve cores; that was not timed on a quiet machine, so the aim of 20 minutes is not shown met |
+| `make ci` | the test command: release 1.3's lock, design, bench and coverage at the top (eight cores) and lock, design and bench of its tile on the second patched copy; both patches' tests; release 1.2's tile through global placement with its equivalence proof and its placed top, with the early sign-off of both levels and the floorplan check and its self-test. It leaves to `make signoff` the mutants of every level and release (since 39ce59b), release 1.0's and 1.1's function checks, the tile's coverage, every placement but release 1.2's, every routed layout and release 1.3's ECO. On a clean clone of 39ce59b with an empty HOME, beside a `make signoff` and a `--release` run (a load of 12 to 18 on 15 cores), it passed in 678 s (11.3 minutes); the placed top's flow set the length (r20). With the top's mutants, at the landing of 4a76517, it took 1,470 s |
 | `make signoff` | rebuilds every release to GDS with its hand-off views and runs `signoff run` on all eight configurations (`cem_tile`, `cem_top`, `cem_tile_eco1`, `cem_top_eco1`, `cem_tile_1p2`, `cem_top_1p2`, `cem_tile_1p3`, `cem_top_1p3`), each release's own checks and the tests of both patches (`scripts/signoff_all.sh`). Releases 1.0 and 1.1 are built beside 1.2 and 1.3, and each release is signed off, four cores a run, as soon as it and what it reads are built; `build/signoff_all/times.tsv` gives each part's time. `make signoff-1.3` does the newest release alone, and `signoff-1.0`, `signoff-1.1`, `signoff-1.2` the others. In the clean run of 9e9ec99 (r19, `runs/r19_clean_signoff.txt`) the builds took 25 minutes, and with all four releases signed off at once, release 1.0's runs took 167 minutes and release 1.2's 174; the kernel killed `cem_top_eco1`'s run for memory, so release 1.1's top was not signed off again there, and the checks of releases 1.2 and 1.3 had not finished at landing. Since 4ad8746 at most three releases run at once, which has not been timed |
 | `make tile-1p2-STAGE`, `make top-1p2-STAGE`, `make checks-1p2`, `make spare-images`, `make hold-diagnosis` | any stage of release 1.2, its checks (hold cells and memory places among them), pictures of its spare cells, and the hold cells of a routed level traced to their register pairs |
 | `make top-1p3`, `make tile-1p3`, `make top-1p3-image`, `make checks-1p3`, `make handoff-1p3`, `make eco2-source`, `make eco2-patch-test` | release 1.3's ECO on release 1.2's top, the tile's frozen start, the pictures with the used spare cells, its checks, its views, and the second patch's copy and test |
