@@ -21,7 +21,7 @@ help:
 	@echo "1.1:  eco1-source eco1-patch-test tile-eco1-synth tile-eco1 tile-eco1-final tile-eco1-views tile-eco1-image top-eco1 top-eco1-image checks-eco1 handoff-eco1"
 	@echo "1.2:  tile-1p2-STAGE top-1p2-STAGE (any stage above) checks-1p2 handoff-1p2 signoff-1.2 hold-diagnosis"
 	@echo "1.3:  eco2-source eco2-patch-test top-1p3-synth top-1p3 top-1p3-image tile-1p3 checks-1p3 handoff-1p3 signoff-1.3"
-	@echo "all:  handoff signoff signoff-1.0 signoff-1.1 signoff-1.2 build-1.x signoff-runs-1.x checks-1.x checks check-selftests"
+	@echo "all:  handoff signoff signoff-1.0 signoff-1.1 signoff-1.2 build-1.x signoff-runs-1.x signoff-tile-1.x signoff-top-1.x checks-1.x checks check-selftests"
 	@echo "ci:   the continuous integration run"
 
 # Continuous integration: both levels' function checks, the tile through global placement and the placed top.
@@ -1003,23 +1003,37 @@ build-1.3: | $(ECO2_SRC_STAMP)
 # sign-off runs, the tile ahead of the top, whose levels check reads the tile's report, then the power views that read their
 # parasitics
 .PHONY: signoff-runs-1.0 signoff-runs-1.1 signoff-runs-1.2 signoff-runs-1.3
-signoff-runs-1.0:
+.PHONY: signoff-tile-1.0 signoff-tile-1.1 signoff-tile-1.2 signoff-tile-1.3
+.PHONY: signoff-top-1.0 signoff-top-1.1 signoff-top-1.2 signoff-top-1.3
+signoff-runs-1.0 signoff-runs-1.1 signoff-runs-1.2 signoff-runs-1.3: signoff-runs-%:
+	$(MAKE) signoff-tile-$*
+	$(MAKE) signoff-top-$*
+
+signoff-tile-1.0:
 	signoff run signoff/$(TILE).toml -j 4
+
+signoff-top-1.0:
 	signoff run signoff/$(TOP).toml -j 4
 	$(MAKE) handoff-power
 
-signoff-runs-1.1:
+signoff-tile-1.1:
 	signoff run signoff/$(TILE_ECO1).toml -j 4
+
+signoff-top-1.1:
 	signoff run signoff/$(TOP_ECO1).toml -j 4
 	$(MAKE) handoff-eco1-power
 
-signoff-runs-1.2:
+signoff-tile-1.2:
 	signoff run signoff/cem_tile_1p2.toml -j 4
+
+signoff-top-1.2:
 	signoff run signoff/cem_top_1p2.toml -j 4
 	$(MAKE) handoff-1p2-power
 
-signoff-runs-1.3:
+signoff-tile-1.3:
 	signoff run signoff/cem_tile_1p3.toml -j 4
+
+signoff-top-1.3:
 	signoff run signoff/cem_top_1p3.toml -j 4
 	$(MAKE) handoff-1p3-power
 

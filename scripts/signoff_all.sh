@@ -44,11 +44,34 @@ part() {
 # Return whether a part has passed.
 passed() { grep -qP "^$1\tpass\t" "$times"; }
 
-# Sign off one release: its tile, then its top, which reads the tile's report, then its own checks.
+# Hold one of three top-level slots. A top-level run takes up to about 14 GB and its release's own checks less; four tops
+# at once, or three with a release run beside them, took the machine's 47 GB (r19, r20). A tile's run takes far less, and
+# four of them ran at once without trouble (r19).
+slots=3
+take_slot() {
+  local candidate
+  while true; do
+    for ((candidate = 1; candidate <= slots; candidate++)); do
+      if mkdir "$folder/slot$candidate" 2> /dev/null; then
+        slot=$candidate
+        return
+      fi
+    done
+    sleep 20
+  done
+}
+give_slot() { rmdir "$folder/slot$slot"; }
+
+# Sign off one release: its tile at once, then, in a top-level slot, its top, which reads the tile's report, and its own
+# checks.
 release() {
   local number=$1
-  part "signoff-runs-$number" make "signoff-runs-$number"
+  part "signoff-tile-$number" make "signoff-tile-$number"
+  take_slot
+  echo "signoff-all: release $number has top-level slot $slot"
+  part "signoff-top-$number" make "signoff-top-$number"
   part "checks-$number" make "checks-$number"
+  give_slot
 }
 
 # Copy and patch the sources of releases 1.1 and 1.3 once, ahead of the builds that read them.
@@ -60,9 +83,8 @@ chain_early=$!
 (part build-1.2 make build-1.2 && part build-1.3 make build-1.3) &
 chain_late=$!
 
-# Start each release's sign-off once what it reads is built, three releases at a time. Release 1.2's frozen check starts
-# from release 1.1's final layouts. Four top-level runs at once, with a fifth beside them, took 47 GB and one was killed for
-# memory.
+# Start each release's sign-off once what it reads is built; the slots above keep three top-level runs at a time. Release
+# 1.2's frozen check starts from release 1.1's final layouts.
 declare -A needs=([1.0]="build-1.0" [1.1]="build-1.1" [1.2]="build-1.2 build-1.1" [1.3]="build-1.3")
 declare -A signing=()
 pids=()
@@ -70,11 +92,6 @@ while true; do
   building=0
   kill -0 "$chain_early" 2> /dev/null && building=1
   kill -0 "$chain_late" 2> /dev/null && building=1
-  running=0
-  for pid in "${pids[@]}"; do
-    kill -0 "$pid" 2> /dev/null && running=$((running + 1))
-  done
-  waiting=0
   for number in 1.0 1.1 1.2 1.3; do
     [[ -n ${signing[$number]:-} ]] && continue
     ready=1
@@ -82,16 +99,11 @@ while true; do
       passed "$step" || ready=0
     done
     ((ready)) || continue
-    if ((running >= 3)); then
-      waiting=1
-      continue
-    fi
     release "$number" &
     pids+=($!)
     signing[$number]=1
-    running=$((running + 1))
   done
-  ((building || waiting)) || break
+  ((building)) || break
   sleep 20
 done
 wait "$chain_early" "$chain_late"
@@ -102,7 +114,7 @@ done
 # Every release must have been built and signed off, and every part must have passed.
 status=0
 for number in 1.0 1.1 1.2 1.3; do
-  for step in build signoff-runs checks; do
+  for step in build signoff-tile signoff-top checks; do
     passed "$step-$number" || { echo "signoff-all: $step-$number did not pass"; status=1; }
   done
 done
