@@ -230,3 +230,14 @@ row, with the report lines behind it, is in the file named in the last column.
      - 2,168.3 (top's own cells, unchanged)
      - d472a3c (ECO), 9e9ec99 (sign-off)
      - r19_release_1_3.rst
+   * - r20
+     - both
+     - release 1.3's top under ``--release``: PASS; every release's sign-off and own checks on a clean clone of 4a76517, cut once by a full disk; CI without the top's mutants
+     - top +78.4 (release run)
+     - 0
+     - top +0.8 (release run)
+     - 0
+     - 0
+     - 2,168.3 (top's own cells, unchanged)
+     - 39ce59b (release run), 4a76517 (clean clone)
+     - r20_signoff_runs.rst
