@@ -111,6 +111,16 @@ ended within it::
    ci: PASS function_cem_top_1p3 (678 s in)
    ci: 5 passed, 0 failed in 678 s
 
+On a clean clone of 7bcb55a with an empty HOME, on the machine with nothing else running (a load
+below 1 at the start), it passed in 398 s: the tile's flow 134 s, the placed top's flow to 398 s;
+the top's bench 208 s and coverage 316 s, and the tile's bench 271 s, ended within it::
+
+   ci: PASS tile-1p2-ci (134 s in)
+   ci: PASS top-1p2-ci (398 s in)
+   ci: PASS release_1p3 (398 s in)
+   ci: PASS function_cem_top_1p3 (398 s in)
+   ci: 5 passed, 0 failed in 398 s
+
 At the landing of 4a76517, with the top's mutants on twelve cores, CI took 1,470 s.
 
 What was not done
@@ -120,6 +130,9 @@ What was not done
   full disk, and its remaining runs were made in the same clone by the commands above, not by one
   command. The estimate of four and a half hours with the slots of 2df8879 has not been shown by a
   whole run.
-- CI's 678 s was measured beside sign-off runs, not on a quiet machine.
-- Everything listed under r19's "What was not done" other than these two items and the top's
-  ``--release`` run stands.
+- The scheduling of 2df8879 (tile runs at once, three top-level slots) was tried only on a stand-in
+  make.
+- Everything else listed under r19's "What was not done" stands: the top's hold of +0.8 ps at FF
+  and flat timing's +0.1 ps, the ungated ``loaded_delay`` flops, the bench's run time against the
+  40 s advice, the reset run's readback after the last trial alone, the word-exact switch check in
+  ``+test=first_load`` alone, and no mutant drawn on the patch's own lines.
