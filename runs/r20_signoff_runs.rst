@@ -121,7 +121,7 @@ the top's bench 208 s and coverage 316 s, and the tile's bench 271 s, ended with
    ci: PASS function_cem_top_1p3 (398 s in)
    ci: 5 passed, 0 failed in 398 s
 
-At the landing of 4a76517, with the top's mutants on twelve cores, CI took 1,470 s.
+In CI's run on 4a76517, with the top's mutants on twelve cores, CI took 1,470 s.
 
 What was not done
 -----------------

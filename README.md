@@ -211,7 +211,7 @@ which also says which tool runs each step.
 
 | Command | What it does |
 |---|---|---|
-| `make ci` | the test command: release 1.3's lock, design, bench and coverage at the top (eight cores) and lock, design and bench of its tile on the second patched copy; both patches' tests; release 1.2's tile through global placement with its equivalence proof and its placed top, with the early sign-off of both levels and the floorplan check and its self-test. It leaves to `make signoff` the mutants of every level and release (since 39ce59b), release 1.0's and 1.1's function checks, the tile's coverage, every placement but release 1.2's, every routed layout and release 1.3's ECO. On a clean clone of 7bcb55a with an empty HOME on a quiet machine (15 cores) it passed in 398 s (6.6 minutes), the placed top's flow setting the length; on a clean clone of 39ce59b beside sign-off runs (a load of 12 to 18) it took 678 s (r20). With the top's mutants, at the landing of 4a76517, it took 1,470 s |
+| `make ci` | the test command: release 1.3's lock, design, bench and coverage at the top (eight cores) and lock, design and bench of its tile on the second patched copy; both patches' tests; release 1.2's tile through global placement with its equivalence proof and its placed top, with the early sign-off of both levels and the floorplan check and its self-test. It leaves to `make signoff` the mutants of every level and release (since 39ce59b), release 1.0's and 1.1's function checks, the tile's coverage, every placement but release 1.2's, every routed layout and release 1.3's ECO. On a clean clone of 7bcb55a with an empty HOME on a quiet machine (15 cores) it passed in 398 s (6.6 minutes), the placed top's flow setting the length; on a clean clone of 39ce59b beside sign-off runs (a load of 12 to 18) it took 678 s (r20). With the top's mutants, in its run on 4a76517, it took 1,470 s |
 | `make signoff` | rebuilds every release to GDS with its hand-off views and runs `signoff run` on all eight configurations (`cem_tile`, `cem_top`, `cem_tile_eco1`, `cem_top_eco1`, `cem_tile_1p2`, `cem_top_1p2`, `cem_tile_1p3`, `cem_top_1p3`), each release's own checks and the tests of both patches (`scripts/signoff_all.sh`). Releases 1.0 and 1.1 are built beside 1.2 and 1.3; each release's tile is signed off as soon as it and what it reads are built, and its top and its own checks then take one of three top-level slots (since 2df8879), four cores a run; `build/signoff_all/times.tsv` gives each part's time. It stops at once unless 40 GB are free under `build/`. `make signoff-1.3` does the newest release alone, and `signoff-1.0`, `signoff-1.1`, `signoff-1.2` the others. Times of the parts (r20, on a clean clone of 4a76517): builds 21 minutes (1.0 13, 1.2 14, then 1.1 7 and 1.3 7); a tile's sign-off 40 to 55 minutes, a top's 80 to 90, each release's own checks 9 to 20; `make signoff-1.3` 144 minutes. That run was cut at 22:20 by a full disk; the same clone's remaining runs, made by `make signoff-1.3` and by the other targets' own lines, gave SIGNOFF PASS on `cem_tile`, `cem_top`, `cem_tile_eco1`, `cem_top_eco1`, `cem_tile_1p3` and `cem_top_1p3`, SIGNOFF OPEN on `cem_tile_1p2` on its power goal alone and on `cem_top_1p2` on its power goal and `levels` alone, and every release's own checks passed (r20, `runs/r20_clean_clone_signoff.txt`). One `make signoff` in one piece has not run: from these times it needs about four and a half hours with the slots of 2df8879 (five and a quarter with three whole releases at a time), 30 GB of disk and up to about 40 GB of memory |
 | `make tile-1p2-STAGE`, `make top-1p2-STAGE`, `make checks-1p2`, `make spare-images`, `make hold-diagnosis` | any stage of release 1.2, its checks (hold cells and memory places among them), pictures of its spare cells, and the hold cells of a routed level traced to their register pairs |
 | `make top-1p3`, `make tile-1p3`, `make top-1p3-image`, `make checks-1p3`, `make handoff-1p3`, `make eco2-source`, `make eco2-patch-test` | release 1.3's ECO on release 1.2's top, the tile's frozen start, the pictures with the used spare cells, its checks, its views, and the second patch's copy and test |
