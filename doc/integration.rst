@@ -1061,7 +1061,7 @@ unchanged with every item of sign-off's frozen check kept, and ``cem_top_1p3``, 
 keeps release 1.2's ports, pins, pin order, outline, placement and base layers and whose goals allow
 no cell added, moved or removed. Their power goals are release 1.2's figures plus 0.5 %: 23.41 mW for
 a tile and 276.7 mW for the top. Release 1.2's own goal of 22.50 mW for a tile stays open under
-release 1.2 and is not carried into release 1.3. In a clean ``make signoff`` both give SIGNOFF PASS (run r19),
+release 1.2 and is not carried into release 1.3. In a clean ``make signoff`` both give SIGNOFF PASS (runs r19 and r21),
 and ``signoff run --release`` gives SIGNOFF PASS on both (the tile in run r19, the top in run r20).
 
 ``make handoff`` writes release 1.3's views in ``build/handoff/cem_top-1.3/`` and
@@ -1130,8 +1130,9 @@ ends and its even number of inversions; take the new order from the top's chain 
      - 1,037
 
 The tables elsewhere in this guide describe release 1.0, and hold for release 1.3 except for the
-figures above and in section Release 1.2. The record of release 1.3 is run r19, and its top's
-release run is in run r20.
+figures above and in section Release 1.2. The record of release 1.3 is run r19, its top's
+release run is in run r20, and run r21 is one ``make signoff`` of every release on a clean
+checkout.
 
 Refreshing the figures
 ----------------------

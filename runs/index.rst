@@ -241,3 +241,14 @@ row, with the report lines behind it, is in the file named in the last column.
      - 2,168.3 (top's own cells, unchanged)
      - 39ce59b (release run), 4a76517 (clean clone)
      - r20_signoff_runs.rst
+   * - r21
+     - both
+     - one ``make signoff`` of all four releases on a clean clone of 966bae9, every part passing: six configurations SIGNOFF PASS, release 1.2's two OPEN on its listed goals alone, every own check passing, 281 minutes
+     - top +78.4, tile +19.9 (release 1.3)
+     - 0
+     - top +0.8, tile +5.2 (release 1.3)
+     - 0
+     - 0
+     - 2,168.3 (top's own cells, unchanged)
+     - 966bae9
+     - r21_make_signoff.rst

@@ -22,7 +22,8 @@ OPEN on `cem_tile_1p2` and on `cem_top_1p2`, which stay open on the power goals 
 item reads the tile's OPEN verdict). Release 1.3 keeps a lane mapping symbols until its first profile
 load, where release 1.2 sent codes of 0, as a metal-only ECO that puts 40 of the top's spare cells to
 use and leaves the tile as it is. `cem_tile_1p3` and `cem_top_1p3` give SIGNOFF PASS in a clean
-`make signoff` of 9e9ec99 (r19).
+`make signoff` of 9e9ec99 (r19), and again in one `make signoff` of all eight configurations on a
+clean clone of 966bae9 (r21).
 Release 1.0's figures come from the runs of r12 and r13 (commits 53de537 for the tile and 672ea20
 for the top, whose flow inputs are the same), release 1.1's from r15 (commit f02524d) and release
 1.2's from r18 (commits 030c8a2 for the tile and afa3826 for the top, whose flow inputs for the
@@ -48,7 +49,7 @@ tile are the same), and release 1.3's from r19 (commit 9e9ec99).
 | Partial-load power | within 35% of full load | 34.0% (65.85 of 193.62 mW) | r12, 672ea20 | 34.0% (65.95 of 194.03 mW) | 34.1% (65.01 of 190.89 mW) | 34.1% (65.01 of 190.89 mW) |
 | Flops behind clock gates | at least 90% | 97.89% over both levels | r13 (check-gating), 672ea20 | 97.89% | 97.24% (36,632 of 37,672 flops; spare flops ungated) | 97.24% (the eight used spare flops are ungated) |
 | SLVT share of cells | at most 32% | 0% of 277,112 cells | r13 (check-vt), 672ea20 | 0% of 277,712 cells | 0% of 269,714 cells | 0% |
-| Full sign-off at both levels | SIGNOFF PASS | tile PASS, top PASS | r13, 53de537 and 672ea20 | tile PASS, top PASS | tile OPEN and top OPEN, each on its power goal alone (the top's `levels` item follows the tile's verdict) | tile PASS, top PASS in the clean `make signoff` of 9e9ec99 (r19); `--release` PASS on both (r19 tile, r20 top) |
+| Full sign-off at both levels | SIGNOFF PASS | tile PASS, top PASS | r13, 53de537 and 672ea20 | tile PASS, top PASS | tile OPEN and top OPEN, each on its power goal alone (the top's `levels` item follows the tile's verdict) | tile PASS, top PASS in the clean `make signoff` of 9e9ec99 (r19) and in that of 966bae9 (r21); `--release` PASS on both (r19 tile, r20 top) |
 | ECO size (release 1.1's goals) | at most 250 cells added to the tile, none moved; none added at the top | | | 75 added, 0 moved, 0 removed, 277 nets rerouted; top 0 added | | |
 | Power at full load (release 1.2's goals) | tile at most 22.50 mW, top at most 270.2 mW | tile 23.62 mW, top 278.10 mW (r13) | | tile 23.68 mW, top 278.59 mW | tile 23.29 mW, top 275.33 mW, both open in `tb/pending` |  tile 23.29 mW, top 275.34 mW; release 1.2's goals are not carried into release 1.3 |
 | Hold cells (release 1.2's goals) | at most 500 in each level | | | tile 2,501, top 1,802 | tile 118, top 265 (`check-hold-cells`) | tile 118, top 265 |
@@ -92,6 +93,12 @@ Open, none of them a miss of a target:
   reload of the trial lanes, and LANE_CTRL of those lanes is read back after the last trial alone;
   the switch is checked to the word only in +test=first_load, and the other runs would accept a
   switch one word late (r19).
+- Release 1.0's top had one more survivor in r21, mutant 111 (control): tile 7's coefficient clock
+  gate kept shut during a core reset, so its coefficients keep the last profile. Sign-off set it
+  aside by rule at releases 1.1's and 1.2's tops in that run and proved it equivalent at release
+  1.3's, whose tiles hold the same coefficient logic. It changes no output, by a reading of the tile's
+  control (a coefficient reaches the sum only through the nonzero flags, which the reset clears and
+  only a load sets again) and by a probe of the reset run with it on tiles 5 and 7; not proved on release 1.0 (r21).
 
 ## Release 1.0
 
@@ -192,7 +199,7 @@ first filtered word is the first word of the new profile. The record is r19.
 - `cem_tile_1p3`: SIGNOFF PASS, 23.29 mW against 23.41 (r19). Release 1.2's goal of 22.50 mW stays
   open under release 1.2 and is not carried into release 1.3.
 - `cem_top_1p3`: every check passes, 275.34 mW against 276.7, setup +78.4 ps at SS, hold +0.8 ps at
-  FF as in release 1.2 (r19, in three runs on the same layout). SIGNOFF PASS (31 checks) in the clean `make signoff` of 9e9ec99 (r19). `signoff run --release` gave SIGNOFF PASS on `cem_tile_1p3` (29 checks, r19) and on `cem_top_1p3` (31 checks, the record compared, nets_rerouted 147; r20, `runs/r20_top_release_report.txt`).
+  FF as in release 1.2 (r19, in three runs on the same layout). SIGNOFF PASS (31 checks) in the clean `make signoff` of 9e9ec99 (r19), and again in that of 966bae9 (r21). `signoff run --release` gave SIGNOFF PASS on `cem_tile_1p3` (29 checks, r19) and on `cem_top_1p3` (31 checks, the record compared, nets_rerouted 147; r20, `runs/r20_top_release_report.txt`).
 - The project's own checks pass on release 1.3 (`make checks-1p3`), with the scan, hold-cell and
   flat-timing checks reading each level's spare list, in which a used spare is a cell of the function.
 - Mutants survive within the bars, release 1.2's own: top 11, 13, 92, 95; tile 8, 108, 116 in the
@@ -212,7 +219,7 @@ which also says which tool runs each step.
 | Command | What it does |
 |---|---|---|
 | `make ci` | the test command: release 1.3's lock, design, bench and coverage at the top (eight cores) and lock, design and bench of its tile on the second patched copy; both patches' tests; release 1.2's tile through global placement with its equivalence proof and its placed top, with the early sign-off of both levels and the floorplan check and its self-test. It leaves to `make signoff` the mutants of every level and release (since 39ce59b), release 1.0's and 1.1's function checks, the tile's coverage, every placement but release 1.2's, every routed layout and release 1.3's ECO. On a clean clone of 7bcb55a with an empty HOME on a quiet machine (15 cores) it passed in 398 s (6.6 minutes), the placed top's flow setting the length; on a clean clone of 39ce59b beside sign-off runs (a load of 12 to 18) it took 678 s (r20). With the top's mutants, in its run on 4a76517, it took 1,470 s |
-| `make signoff` | rebuilds every release to GDS with its hand-off views and runs `signoff run` on all eight configurations (`cem_tile`, `cem_top`, `cem_tile_eco1`, `cem_top_eco1`, `cem_tile_1p2`, `cem_top_1p2`, `cem_tile_1p3`, `cem_top_1p3`), each release's own checks and the tests of both patches (`scripts/signoff_all.sh`). Releases 1.0 and 1.1 are built beside 1.2 and 1.3; each release's tile is signed off as soon as it and what it reads are built, and its top and its own checks then take one of three top-level slots (since 2df8879), four cores a run; `build/signoff_all/times.tsv` gives each part's time. It stops at once unless 40 GB are free under `build/`. `make signoff-1.3` does the newest release alone, and `signoff-1.0`, `signoff-1.1`, `signoff-1.2` the others. Times of the parts (r20, on a clean clone of 4a76517): builds 21 minutes (1.0 13, 1.2 14, then 1.1 7 and 1.3 7); a tile's sign-off 40 to 55 minutes, a top's 80 to 90, each release's own checks 9 to 20; `make signoff-1.3` 144 minutes. That run was cut at 22:20 by a full disk; the same clone's remaining runs, made by `make signoff-1.3` and by the other targets' own lines, gave SIGNOFF PASS on `cem_tile`, `cem_top`, `cem_tile_eco1`, `cem_top_eco1`, `cem_tile_1p3` and `cem_top_1p3`, SIGNOFF OPEN on `cem_tile_1p2` on its power goal alone and on `cem_top_1p2` on its power goal and `levels` alone, and every release's own checks passed (r20, `runs/r20_clean_clone_signoff.txt`). One `make signoff` in one piece has not run: from these times it needs about four and a half hours with the slots of 2df8879 (five and a quarter with three whole releases at a time), 30 GB of disk and up to about 40 GB of memory |
+| `make signoff` | rebuilds every release to GDS with its hand-off views and runs `signoff run` on all eight configurations (`cem_tile`, `cem_top`, `cem_tile_eco1`, `cem_top_eco1`, `cem_tile_1p2`, `cem_top_1p2`, `cem_tile_1p3`, `cem_top_1p3`), each release's own checks and the tests of both patches (`scripts/signoff_all.sh`). Releases 1.0 and 1.1 are built beside 1.2 and 1.3; each release's tile is signed off as soon as it and what it reads are built, and its top and its own checks then take one of three top-level slots (since 2df8879), four cores a run; `build/signoff_all/times.tsv` gives each part's time. It stops at once unless 40 GB are free under `build/`. `make signoff-1.3` does the newest release alone, and `signoff-1.0`, `signoff-1.1`, `signoff-1.2` the others. One run on a clean clone of 966bae9 with an empty HOME passed in one piece in 281 minutes, every part passing: SIGNOFF PASS on `cem_tile`, `cem_top`, `cem_tile_eco1`, `cem_top_eco1`, `cem_tile_1p3` and `cem_top_1p3`, SIGNOFF OPEN on `cem_tile_1p2` on its power goal alone and on `cem_top_1p2` on its power goal and `levels` alone, and every release's own checks and both patch tests passing (r21, `runs/r21_make_signoff.rst`). Times of its parts: builds 18 minutes (1.0 10 beside 1.2 11, then 1.1 7 beside 1.3 7); the four tiles' sign-off side by side, 50 to 59 minutes; the tops' 98 to 105 minutes three at once and 99 for release 1.3's, which waited for a slot and ran alone from its 17th minute; each release's own checks 9 to 15 minutes. It wrote 29 GB under `build/`, and the memory in use was at most 27 GB when read. |
 | `make tile-1p2-STAGE`, `make top-1p2-STAGE`, `make checks-1p2`, `make spare-images`, `make hold-diagnosis` | any stage of release 1.2, its checks (hold cells and memory places among them), pictures of its spare cells, and the hold cells of a routed level traced to their register pairs |
 | `make top-1p3`, `make tile-1p3`, `make top-1p3-image`, `make checks-1p3`, `make handoff-1p3`, `make eco2-source`, `make eco2-patch-test` | release 1.3's ECO on release 1.2's top, the tile's frozen start, the pictures with the used spare cells, its checks, its views, and the second patch's copy and test |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode with every port delay as a number, and each workload's power and activity, for both levels of every release in `build/handoff/`, with release 1.2's and 1.3's lists of spare cells (release 1.3's marks each cell used or free) |
