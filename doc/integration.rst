@@ -626,7 +626,8 @@ Resets
 
 Both resets are active low. You may assert them at any time, and the block synchronizes them in its
 own clock domains, so you may also release them without regard to the clocks. Both clocks must run
-while a reset is held.
+while a reset is held. Outside a reset ``clk_ring`` may stop, and a transfer in flight continues when
+it runs again.
 
 .. list-table::
    :header-rows: 1
@@ -657,19 +658,22 @@ The ring is a 268-bit shift register on ``clk_ring``. A transfer runs as follows
 
 1. Shift the command in over 268 edges with ``ring_shift`` high, DATA[0] first and STATUS last.
    ``ring_in`` enters at the top bit and the register shifts toward bit 0.
-2. Give one edge with ``ring_update`` high and ``ring_shift`` low. The ring is then busy and ignores
-   both inputs.
-3. Wait for the transfer to end. The ring is idle within 8 ``clk_ring`` cycles of the update edge,
-   and shift edges before then are ignored.
+2. Give one edge with ``ring_update`` high and ``ring_shift`` low. The ring is then busy, unless it
+   refuses the update, and ignores both inputs.
+3. Wait for the transfer to end. The ring is idle within 8 ``clk_ring`` cycles of the update edge.
+   A shift at the first six edges after it is ignored (the first four when a core reset meets the
+   transfer), and one at the seventh may act.
 4. Shift the result out over the next 268 edges. Bit j of the result is on ``ring_out`` after shift
    edge j+1, DATA[0] first, and you shift the next command in at the same time.
 
 A transfer therefore takes at least 268 + 8 = 276 ring cycles, 2.76 us at 10 ns. A transfer that
-meets a core reset ends within 8 ring cycles after ``rst_core_n`` rises. STATUS reads 0 when
-the command ran, 1 when a core reset aborted it and 2 when the core was in reset and nothing was
-sent. After ``rst_ring_n`` rises, shifts and updates act from the third ``clk_ring`` edge on. After
-``rst_core_n`` rises, an update is accepted from the fourth ``clk_ring`` edge on, and one at the
-first two edges is refused with STATUS 2.
+meets a core reset after its request was sent keeps the ring busy through the reset, unless the ring
+caught the acknowledge before the reset cleared it, and the ring takes a shift or update again from
+the eighth ``clk_ring`` edge after ``rst_core_n`` rises. STATUS reads 0 when the command ran or the
+ring has been reset since the update, 1 when a core reset aborted it and 2 when the core was in
+reset and nothing was sent. After ``rst_ring_n`` rises, shifts and updates act from the third
+``clk_ring`` edge on. After ``rst_core_n`` rises, an idle ring accepts an update from the fourth
+``clk_ring`` edge on and refuses one at the first two edges with STATUS 2.
 
 To put a lane into operation, write its profile word (address 0x100 + 32 x lane + profile), write
 SWAP (0x010) with the lane's bit in the mask and the profile index, and clear the bypass bit of
@@ -807,7 +811,8 @@ high and both clocks at 10 ns, the ``shift`` mode of the constraints. Every flop
 the bit that it passes on, because the kit's scan flop has only an inverted output. Counted from
 ``scan_in``, the flops at even positions therefore hold the shifted bit true and those at odd
 positions hold it inverted, and ``scan_out`` repeats ``scan_in`` delayed by the chain's length.
-``scan_en`` also opens every clock gate, so hold it low in operation.
+``scan_en`` also opens every clock gate, so hold it low in operation. Shifting can write the profile
+memories, so after a scan test assert both resets and write every profile again.
 
 .. begin figures scan
 

@@ -272,7 +272,7 @@ in simulation. In silicon a pin change close to an edge may be seen one edge lat
      - words at ``clk_core`` edges 1 and 2 are ignored. The word at edge 3 is the first captured, and its codes appear at edge 10. Until then ``dac_valid`` and ``dac_code`` are 0
    * - ``rst_core_n`` rises
      - ring
-     - an update at ``clk_ring`` edge 1 or 2 is refused with STATUS 2. From edge 4 it is accepted. Edge 3 may give either
+     - an update to an idle ring at ``clk_ring`` edge 1 or 2 is refused with STATUS 2. From edge 4 it is accepted. Edge 3 may give either
    * - ``rst_ring_n`` falls
      - ring
      - shifts and updates at ``clk_ring`` edges 1 and 2 act normally. From edge 3 the ring is cleared and ``ring_out`` is 0
@@ -318,7 +318,7 @@ Where requests meet
    * - a core reset during a transfer, response already in R
      - The transfer ends as it would have, with STATUS 0
    * - a ring reset during a transfer
-     - The core finishes a command that it has seen, and the response is lost. After the ring reset R holds the command or its response and STATUS reads 0. Read the register back if you need to know whether it was written
+     - A command whose update edge came before the ring reset took effect (see Reset boundaries) is always executed, and only its response is lost. After the ring reset R holds the command or its response and STATUS reads 0. If you do not know which edge the reset met, read the register back to learn whether it was written
    * - ``ring_shift`` and ``ring_update`` on one edge
      - The shift is done and the update is ignored
    * - ``ring_shift`` or ``ring_update`` while busy
@@ -328,8 +328,9 @@ Where requests meet
    * - history write and read of one lane in one cycle
      - always different addresses, because D is held to 4 to 60
 
-A transfer that meets a core reset after its request was sent keeps the ring busy through the reset
-and ends within 8 ring cycles after ``rst_core_n`` rises. A ring reset ends a transfer at once. In
+A transfer that meets a core reset after its request was sent keeps the ring busy through the reset,
+unless the ring caught the acknowledge before the reset cleared it, and the ring takes a shift or
+update again from ring edge 8 after ``rst_core_n`` rises. A ring reset ends a transfer at once. In
 every other case a transfer ends within 8 ring cycles of its update edge. After STATUS 2, DATA holds
 the command's DATA as it was shifted in. It does so after STATUS 1 as well, except when the ring
 caught the acknowledge just before a core reset.

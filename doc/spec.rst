@@ -446,8 +446,9 @@ STATUS[1] appears after the 268th edge. An update or a response leaves ``ring_ou
 On an edge with ``ring_update`` high and ``ring_shift`` low while the ring is idle, the ring checks
 the core reset through a 2-flop synchronizer into ``clk_ring``, which the ring reset does not
 clear. If the core is out of reset, the ring raises its request and is busy until the transfer
-ends. If the core is in reset, the update is refused: STATUS becomes 2 and nothing is sent. While the ring is busy it ignores ``ring_shift`` and
-``ring_update``. When both are high on one edge, the shift is done and the update is ignored.
+ends. If the core is in reset, the update is refused: STATUS becomes 2, nothing is sent and the ring
+stays idle. While the ring is busy it ignores ``ring_shift`` and ``ring_update``. When both are high
+on one edge, the shift is done and the update is ignored.
 
 Crossing
 ~~~~~~~~
@@ -490,8 +491,9 @@ the worst case.
    * - U+7
      - ring idle
 
-The result is readable and the ring idle within 8 ring cycles of the update edge, with one cycle to
-spare. Shifting earlier is ignored. This bound holds when no core reset meets the transfer.
+When no core reset meets the transfer, the result is readable and the ring idle within 8 ring cycles
+of the update edge, with one cycle to spare. A shift or update at U+1 to U+6 is ignored (U+1 to U+4
+when a core reset meets the transfer), and one at U+7 may act.
 
 Status codes
 ~~~~~~~~~~~~
@@ -504,7 +506,7 @@ Status codes
      - Meaning
    * - 0
      - done
-     - the command was executed (or addressed no register)
+     - the command was executed (or addressed no register), or the ring has been reset since the update
    * - 1
      - aborted
      - the core found the request already high when it left reset, and acknowledged it without executing it

@@ -62,7 +62,7 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
  
  The registers that hold a word's previous symbols (own previous word, both neighbours and the history
  entry) are gated by the profile's flags only, not by bypass, so the first filtered word after bypass
-@@ -624,6 +641,14 @@
+@@ -626,6 +643,14 @@
  rules of section Configuration ring, and trials are numbered as the run prints them. The four-state
  reset check is the project's own (``make check-reset-x``).
  
@@ -77,7 +77,7 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
  .. list-table::
     :header-rows: 1
  
-@@ -632,7 +657,7 @@
+@@ -634,7 +659,7 @@
       - Not run in full
     * - each reset alone in mid-traffic
       - +test=resets with lanes 3 and 4 filtering and 90 to 100 % valid words: a ring reset in trials 0 to 7, a core reset in trials 9 to 16 and 25 to 29. The codes are checked unchanged through a ring reset. Through a core reset they are checked up to the second core edge after the pin falls and are 0 from the third, and the writes and the swap that follow check the cleared lane state and the kept profile memories
@@ -86,7 +86,7 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
     * - an access in the first cycle after each reset ends
       - +test=resets. After every core reset, valid words are driven on every lane in every cycle, the words at core edges 1 and 2 after the release must be ignored, and the word at edge 3 must be the first captured. Updates at ring edges 1 and 2 after the core reset rises are refused, at edge 3 STATUS must match the outputs, and at edge 4 the write runs (trials 27 to 29). After every ring reset the next command shifts from ring edge 3, ``ring_out`` is checked 0 before it, and trial 8 updates at edge 3 and must run with STATUS 0
       - No update is placed at the first ring edge that both rows allow after both resets together. An update at ring edge 3 after the core reset falls is not tried. The reset at the start of each run keeps the inputs idle and probes at core edge 13
-@@ -641,7 +666,7 @@
+@@ -643,7 +668,7 @@
       - Simulation never loses the first synchronizer edge to metastability, so that margin is not exercised. No run reads a history entry through a nonzero reflection tap within 60 cycles of a core reset's release, so the history sweep, which sets 64 of the 68 cycles, is not observed
     * - both resets together
       - the start of every run (inputs idle) and the four-state check, and +test=resets trials 17 to 24 in mid-traffic, which must end with STATUS 0 and, from ring cycle 2 on, with the write seen
@@ -95,7 +95,7 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
     * - a random start state
       - the sign-off's gate-level runs: all seven runs on the synthesized and the final netlists from three random starts and from all ones, memories included (r06, r09). The four-state check: RTL and final netlists from unknown values, both resets, then ``dac_valid``, ``ring_out`` and ``scan_out`` known in all 400 core cycles after them, with random symbols on every lane (r08)
       - Gate-level runs have no cell delays. The four-state check keeps the ring and scan idle and does not judge ``dac_code`` (none was unknown in r08)
-@@ -1097,3 +1122,15 @@
+@@ -1099,3 +1124,15 @@
  symbols. It must reach, at every shift from 0 to 4, a rounded result of exactly -128 and one below
  -128, with an exact half among the results of -128 at shifts 1 to 4, and 127 and a result above 127.
  In every run, no code may read 1000_0000 at any lane's port in any cycle that the bench judges.
